@@ -1,0 +1,533 @@
+Vasteras-PAPR specification
+===========================
+
+The block reduces the peak-to-average power ratio of one 256-tone OFDM
+carrier by tone reservation. It sits between the symbol mapper and the
+transmit IFFT and cyclic-prefix block, and a transmit baseband chip carries
+16 copies, one per carrier. You send it a symbol as 256 frequency-domain
+tones, it runs up to four clip-and-project iterations on a 1,024-point
+oversampled time grid, and it returns the corrected 256 tones on an
+identical stream while the next symbol is processed.
+
+The block is a flat hard macro on ASAP7, clocked by ``clk_core`` at 1.0 GHz
+at the SS corner (0.63 V, 100 C), with six single-port SRAM macros. Ports,
+registers and reset behaviour are given in the interface description
+(``doc/interface.rst``). The reference model (``model/papr_model.py``) is
+bit-exact with the RTL and is the final word on every format below.
+
+Data formats
+------------
+
+Every sample, tone and twiddle is a complex value with 16-bit signed I and Q
+components in Q1.15. In a 32-bit sample word, I occupies bits 15:0 and Q
+bits 31:16.
+
+A stream beat carries two tones. Beat b of a symbol (0 to 127) carries tone
+2b in bits 31:0 and tone 2b+1 in bits 63:32, and beat 0 has the
+start-of-symbol flag set.
+
+.. list-table:: Tone and bin numbering
+   :header-rows: 1
+
+   * - Tones
+     - Grid bins
+     - Grid words
+   * - 0 to 127
+     - 0 to 127
+     - 0 to 31
+   * - 128 to 255
+     - 896 to 1,023 (tone k is bin 768 + k)
+     - 224 to 255
+   * - none (out of band)
+     - 128 to 895
+     - 32 to 223
+
+A time-grid word holds four samples. Grid word w holds grid positions 4w to
+4w+3, position 4w+j in bits 32j+31 to 32j. An input or correction word holds
+two tones in the beat layout, so word b holds tones 2b and 2b+1.
+
+Rounding and saturation
+-----------------------
+
+Two operators are used throughout.
+
+* ``rhe(v, k)`` divides the integer v by 2^k and rounds to the nearest
+  integer, with ties to the even integer.
+* ``sat16(v)`` clamps v to the range -32,768 to 32,767.
+
+Every product is formed exactly before it is rounded, and every rounding
+named below is the only one on that path.
+
+Processing
+----------
+
+A symbol X is processed ITERATIONS times (0 to 4). C is the correction
+spectrum, and it reads as zero throughout the first iteration, whatever the
+correction macro holds. Each iteration runs five kinds of pass.
+
+1. Load. Each in-band bin of the time grid takes ``sat16(X + C)`` per
+   component, and the 768 out-of-band bins take zero.
+2. Inverse transform. Ten decimation-in-frequency passes with spans S = 512,
+   256, ..., 1. The result is the scaled inverse DFT in bit-reversed order.
+3. Clip. Each sample whose magnitude exceeds the threshold A is replaced by
+   its clipping noise, shifted and saturated. Other samples become zero.
+4. Forward transform. Ten decimation-in-time passes with spans S = 1, 2,
+   ..., 512 and conjugate twiddles. They read bit-reversed order and leave
+   natural order.
+5. Projection. Over the 256 in-band bins the forward output is scaled back
+   and accumulated into C, and the out-of-band bins are dropped.
+
+With ITERATIONS = 0 the block runs one projection pass with the forward
+output forced to zero, so the output equals the input. The last projection
+of a symbol writes ``Y = sat16(X + C)`` in place of C, and Y is streamed out.
+
+Butterflies
+~~~~~~~~~~~
+
+In a pass of span S, sample n is paired with n + S for every n whose bit S
+is zero. The butterfly index is k = n mod S and the twiddle exponent is
+e = k * 512 / S, from 0 to 511.
+
+The twiddle of exponent e is W = (cos, sin) of the angle 2 pi e / 1,024,
+taken from a table of 129 pairs for exponents 0 to 128 (an eighth of a
+wave). Entry m holds ``c[m] = min(32767, rhe-rounded 32768 cos(2 pi m/1024))``
+and ``s[m]`` the same for the sine. The other exponents fold onto the table
+as follows.
+
+.. list-table:: Twiddle folding
+   :header-rows: 1
+
+   * - Exponent e
+     - m
+     - cos
+     - sin
+   * - 0 to 128
+     - e
+     - c[m]
+     - s[m]
+   * - 129 to 256
+     - 256 - e
+     - s[m]
+     - c[m]
+   * - 257 to 384
+     - e - 256
+     - -s[m]
+     - c[m]
+   * - 385 to 511
+     - 512 - e
+     - -c[m]
+     - s[m]
+
+The inverse transform uses W as it is and the forward transform its
+conjugate (cos, -sin). A complex product ``P = m W`` is formed exactly as
+``Pr = mr wc - mi ws`` and ``Pi = mr ws + mi wc``.
+
+.. list-table:: Butterfly arithmetic, per component
+   :header-rows: 1
+
+   * - Pass
+     - Upper output a'
+     - Lower output b'
+   * - Inverse (DIF)
+     - ``sat16(rhe(a + b, 1))``
+     - ``sat16(rhe(P, 16))`` with ``P = (a - b) W``
+   * - Forward (DIT)
+     - ``sat16(rhe(a * 2^15 + P, 16))``
+     - ``sat16(rhe(a * 2^15 - P, 16))`` with ``P = b conj(W)``
+
+Each pass therefore scales by one half. A complex magnitude cannot grow
+through a halved butterfly, so the saturation acts only on inputs whose
+magnitude is above 1.0 (components near full scale in both I and Q).
+
+Clip
+~~~~
+
+THRESHOLD A is an unsigned 16-bit value with the weight of Q1.15, so A =
+32,768 is a magnitude of 1.0. For each sample x = (I, Q):
+
+1. Form ``p = I^2 + Q^2`` (up to 2^31). If ``p <= A^2`` the noise is zero.
+2. Otherwise let L = floor(log2 p), par = L mod 2, h = (L - par) / 2 and f
+   the seven bits below the leading one of p (``f = floor(p * 2^7 / 2^L) -
+   128``).
+3. Look up ``g = G[128 par + f]`` in the clip table.
+4. Form the scale ``k = min(65535, floor(A g / 2^h))``, an unsigned Q0.16
+   value close to A / |x|.
+5. Form the clipped sample ``c = (rhe(I k, 16), rhe(Q k, 16))`` and the noise
+   ``n = c - x``.
+
+The clip table has 256 entries. Entry i = 128 par + f holds
+``G[i] = min(65535, round(65536 / sqrt(q)))`` with ``q = 2^par (1 + (f +
+0.5) / 128)``, the reciprocal square root at the centre of its interval.
+
+The noise is then shifted up by s bits and saturated per component to
++-23,100: ``noise = min(23100, max(-23100, n * 2^s))``. With e the exponent
+that normalizes A (the number of left shifts that bring its leading one to
+bit 14), s = max(e - 2, 0), which is ``max(12 - floor(log2 A), 0)`` for A > 0
+and 0 for A = 0. The shift keeps the small noise of a low threshold above
+the rounding of the forward transform. The saturation at 23,100 keeps every
+complex noise magnitude below 1.0, so no forward butterfly can overflow.
+
+A = 0 clips every nonzero sample to zero, and A = 65,535 clips nothing,
+since A^2 then exceeds every p.
+
+Projection
+~~~~~~~~~~
+
+For each in-band tone t with forward output F at its bin:
+
+1. Scale back: with d = 10 - s, ``G = sat16(F * 2^d)`` for d >= 0 and
+   ``G = sat16(rhe(F, -d))`` for d < 0 (s = 11 or 12). This restores the
+   unscaled transform of the noise.
+2. Step: ``m = rhe(G mu, 15)``, with STEP mu an unsigned 16-bit value with
+   the weight of Q1.15.
+3. Accumulate: ``v = C + m``. A reserved tone (mask bit t set) takes
+   ``C' = sat16(v)``. A data tone takes v clamped to the range
+   ``-min(cap, 32768)`` to ``min(cap, 32767)``, with SPILL_CAP cap an
+   unsigned 16-bit value.
+4. The last projection of a symbol writes ``Y = sat16(X + C')`` instead.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Use
+   * - ``u_grid0``, ``u_grid1``
+     - fakeram_256x128
+     - the time grid, four samples a word. Every pass reads one and writes
+       the other.
+   * - ``u_input0``, ``u_input1``
+     - fakeram7_128x64
+     - input grids, two tones a word. One fills from the stream while the
+       other is in process.
+   * - ``u_corr0``, ``u_corr1``
+     - fakeram7_128x64
+     - correction spectra, two tones a word. One is built by the symbol in
+       process while the other streams out.
+
+Each macro is single-port, with read data at ``rd_out`` in the cycle after
+the address. The grid macros alternate between passes. The load writes
+``u_grid0``, each following pass reads the grid that the one before wrote,
+so the inverse transform ends in ``u_grid0``, the clip writes ``u_grid1``,
+the forward transform ends in ``u_grid1`` and the projection reads it.
+
+Register file
+-------------
+
+The register file holds REGFILE_DEPTH complex entries (16 to 48, a multiple
+of 8) with eight read and eight write ports. A read goes from a registered
+one-hot select through an AND-OR tree into the port's output register, so
+read data is valid in the cycle after the select. A port with no select
+bit set reads zero. A write is stored at the end of its cycle and is
+readable in the next one, with no bypass.
+
+Write port k writes only the entries of bank k, which are entries k, k+8,
+k+16 and so on. Each bank picks for each write its lowest entry that is
+free, where an entry becomes free in the cycle of its last read and can be
+written at the end of that cycle. Every sample is read exactly once, so
+every read is a last read. The schedules below keep at most two samples
+live in any bank, so every depth from 16 to 48 runs the same schedule and
+the sequencer never waits for a free entry. An assertion in the register
+file fires if a write finds its bank full, if two ports select one entry in
+a cycle, or if a read selects an entry that holds no sample.
+
+.. list-table:: Port roles
+   :header-rows: 1
+
+   * - Ports
+     - Use
+   * - write 0 to 3
+     - the SRAM read word (in the load, the sums X + C)
+   * - write 4 to 7
+     - results of the lanes, the clipper or the projector
+   * - read 0 to 3
+     - operands of the lanes, the clipper or the projector
+   * - read 4 to 7
+     - the write-back word. Their output registers drive the SRAM write
+       data, ``{r7, r6, r5, r4}`` for a grid word and ``{r5, r4}`` for a
+       correction word.
+
+Each entry has its own clock gate, enabled by its write.
+
+Pipelines
+---------
+
+Cycle 0 of a pass is the cycle in which its first read address is at the
+SRAM pins. An address or select "in cycle c" is held in a register during
+cycle c. Read data of an SRAM or of the register file is valid in cycle
+c + 1. A register file write in cycle c is stored at the end of c.
+
+.. list-table:: Unit latencies
+   :header-rows: 1
+
+   * - Unit
+     - Input valid
+     - Output valid
+   * - ``papr_twiddle``, each port
+     - exponent in t
+     - W in t + 2
+   * - ``papr_butterfly``, each lane
+     - a, b in t, W in t + 1
+     - a', b' in t + 4
+   * - ``papr_clipper``, four samples
+     - x in t
+     - noise in t + 8
+   * - ``papr_projector``, projection
+     - F in t, the correction and input words captured in t - 2 and t - 1
+     - four results in t + 4
+   * - ``papr_projector``, load
+     - the correction and input words captured in t - 1
+     - two sums in t
+
+The lanes split each product into partial products and a final sum, in two
+stages, and round and saturate in two more.
+
+Butterfly pass of span 4 and above
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With D = S / 4 words, the pass takes 128 pairs of words in turn. Pair p has
+word A = p with a zero inserted at bit log2 D, and word B = A + D. Sample j
+of A pairs with sample j of B. Cycles count from 2p.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Action
+   * - 0
+     - read address A
+   * - 1
+     - read address B. A written, sample j by port j
+   * - 2
+     - B written, sample j by port (j + 2) mod 4
+   * - 3
+     - read A0, B0 (lane 0) and A1, B1 (lane 1) on ports 0 to 3. Twiddle
+       exponents of samples 0 and 1
+   * - 4
+     - read A2, B2 and A3, B3. Twiddle exponents of samples 2 and 3
+   * - 4 to 8
+     - lanes, first operands
+   * - 8
+     - A0' by port 4, A1' by 5, B0' by 6, B1' by 7
+   * - 9
+     - A2' by port 6, A3' by 7, B2' by 4, B3' by 5
+   * - 10
+     - read A' on ports 4 to 7
+   * - 11
+     - write address A with A'. Read B' on ports 4 to 7
+   * - 12
+     - write address B with B'
+
+The crossed ports hold each bank at two live samples. The last write of the
+pass is in cycle 266, so the pass takes 267 cycles.
+
+Butterfly pass of span 2 and 1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both butterflies of a word lie inside it, so the pass takes words 0 to 255
+in turn, one a cycle. Span 2 pairs samples 0 with 2 and 1 with 3, with
+exponents 0 and 256. Span 1 pairs 0 with 1 and 2 with 3, both with exponent
+0. Cycles count from w.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Action
+   * - 0
+     - read address w
+   * - 1
+     - word written, sample j by port j
+   * - 2
+     - operands read, lane 0 on ports 0 and 1, lane 1 on ports 2 and 3.
+       Twiddle exponents
+   * - 7
+     - lane 0 a' by port 4, lane 0 b' by 5, lane 1 a' by 6, lane 1 b' by 7
+   * - 8
+     - results read in sample order on ports 4 to 7
+   * - 9
+     - write address w
+
+The pass takes 265 cycles.
+
+Clip pass
+~~~~~~~~~
+
+Words 0 to 255 in turn, one a cycle. Cycles count from w.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Action
+   * - 0
+     - read address w
+   * - 1
+     - word written, sample j by port j
+   * - 2
+     - samples read on ports 0 to 3
+   * - 3 to 11
+     - clipper
+   * - 11
+     - noise of sample j by port 4 + j
+   * - 12
+     - noise read on ports 4 to 7
+   * - 13
+     - write address w
+
+The pass takes 269 cycles.
+
+Load pass
+~~~~~~~~~
+
+The input grid in process and the symbol's correction macro are read at
+addresses j = 0 to 127 in cycles j. In-band grid word m (m = 0 to 63) is
+built from input and correction words 2m and 2m+1, and its address is m for
+m below 32 and m + 192 above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Action
+   * - j
+     - read address j of the input grid, and of the correction macro after
+       the first iteration
+   * - j + 1
+     - both words captured by the projector
+   * - j + 2
+     - the two sums written, by ports 0 and 1 for even j, 2 and 3 for odd j
+   * - 2m + 4
+     - grid word m read on ports 4 to 7
+
+The grid is written in cycles 5 to 260, one word a cycle. Write i (cycle
+5 + i) goes to in-band word i / 2 for even i below 128, to word 32 + (i - 1)
+/ 2 for odd i below 128, and to word i - 32 from i = 128 on. A zero word
+has no select on ports 4 to 7. The pass takes 261 cycles.
+
+Projection pass
+~~~~~~~~~~~~~~~
+
+The pass takes the 64 in-band grid words in groups of four cycles, because
+the single-port correction macro is read twice and written twice for each
+word. Group q reads grid word q (q below 32) or q + 192, and input and
+correction words 2q and 2q+1. Cycles count from 4q.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Action
+   * - 0
+     - read address of the grid word, of correction word 2q after the first
+       iteration, and of input word 2q in the last projection
+   * - 1
+     - grid word written, bin j by port j. Words 2q captured. Read
+       addresses 2q + 1
+   * - 2
+     - bins read on ports 0 to 3. Words 2q + 1 captured
+   * - 3 to 7
+     - projector
+   * - 7
+     - result of tone j by port 4 + j
+   * - 9
+     - tones 0 and 1 read on ports 4 and 5
+   * - 10
+     - write correction word 2q. Tones 2 and 3 read on ports 4 and 5
+   * - 11
+     - write correction word 2q + 1
+
+Reads of the correction macro fall in cycles 4q and 4q + 1, and writes in
+4q + 2 and 4q + 3, so they never meet. When the forward output is forced to
+zero the grid is not read, and no select is set on ports 0 to 3. The pass
+takes 264 cycles.
+
+Pass latency and throughput
+---------------------------
+
+The latency of a pass is counted from a word's read address at the SRAM
+pins to the cycle in which that word's result is at the pins for
+write-back, and a pass starts in the cycle after the last write of the one
+before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Latency
+     - Limit
+     - Cycles
+   * - Butterfly, span 4 and above
+     - 11 (12 from word A to word B')
+     - 12
+     - 267
+   * - Butterfly, span 2 and 1
+     - 9
+     - 12
+     - 265
+   * - Clip
+     - 13
+     - 18
+     - 269
+   * - Projection (grid word to correction word 2q + 1)
+     - 11
+     - 18
+     - 264
+   * - Load
+     - 5
+     -
+     - 261
+   * - One iteration
+     -
+     -
+     - 6,126
+   * - Four iterations
+     -
+     -
+     - 24,504
+
+A symbol starts processing when its input grid is full and a correction
+macro is free, and the sequencer needs one cycle to start it. The
+steady-state time between the first output beats of consecutive symbols is
+therefore about 24,510 cycles at ITERATIONS = 4, against the limit of
+26,000 and a symbol period near 35 us. Input arrival and output streaming
+overlap the next symbol.
+
+Symbol flow
+-----------
+
+The input stream writes beats into one input grid. The start-of-symbol beat
+also takes a copy of the applied configuration set, which stays with that
+input grid until the symbol is finished, so a symbol always runs with the
+set that was applied when its first beat was accepted. When 128 beats are
+in, the grid is full. The sequencer takes the oldest full grid and a free
+correction macro, runs the passes, and hands the macro to the output
+stream, which sends the 128 beats of Y. The input grid is released in the
+cycle after the last projection write, and the correction macro once its
+last beat has left.
+
+Clocks and resets
+-----------------
+
+``clk_core`` runs the datapath, the memories and the streams at 1.0 GHz.
+``clk_cfg`` runs the AXI4-Lite slave and the configuration registers at
+500 MHz. Both come from one source, phase-aligned, and are timed as
+synchronous clocks. Data crosses between them only from the applied set
+into the copies taken at a start-of-symbol, and from the status counters
+into the read data register. The clock pins of the block are assumed to
+arrive within 50 ps of each other at the chip level, and that skew is added
+to the uncertainty of every path between the two clocks.
+
+Each reset passes a two-flop synchronizer into its own domain, and all flops
+reset synchronously. Every clock gate's enable is ORed with the
+synchronized reset of its domain, so that gated flops see edges during
+reset.
+
+Every unit that idles in some pass (each lane, the twiddle table, the
+clipper and the projector) and every register file entry has an ICG cell
+behind ``papr_clock_gate``, with ``scan_en`` as its test enable. Full scan
+replaces every flop by a scan flop. The scan ports are in the RTL, and the
+scan outputs are tied low until the chains are stitched.
