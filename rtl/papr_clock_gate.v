@@ -1,0 +1,17 @@
+// Clock gate
+
+module papr_clock_gate (
+  input  wire clock,
+  input  wire enable,
+  input  wire test_enable,
+  output wire gated_clock
+);
+
+  ICGx1_ASAP7_75t_L u_cell (
+    .CLK  (clock),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gated_clock)
+  );
+
+endmodule
