@@ -1,0 +1,290 @@
+#!/usr/bin/env python3
+"""Testbench case generator."""
+
+import cmath
+import math
+import os
+import random
+import sys
+import time
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import papr_model  # noqa: E402
+
+CASES_DIR = os.path.join(ROOT, "tests", "cases")
+DEFAULTS = dict(threshold=0xFFFF, step=0x4000, spill_cap=0x0000, iterations=0, mask=0)
+REGISTER_ORDER = ("threshold", "step", "spill_cap", "iterations")
+
+
+def mask_of(tones):
+    mask = 0
+    for tone in tones:
+        mask |= 1 << tone
+    return mask
+
+
+def spread_tones(rng, count):
+    return sorted(rng.sample(range(papr_model.TONES), count))
+
+
+def stored_iterations(value):
+    # The register stores a written byte above 4 as 4.
+    value &= 0xFF
+    return 4 if value > 4 else value
+
+
+def model_config(settings):
+    return papr_model.Config(settings["threshold"], settings["step"], settings["spill_cap"],
+                             stored_iterations(settings["iterations"]), settings["mask"])
+
+
+# Symbol generators
+
+def qpsk_symbol(rng, level, reserved):
+    tones = []
+    for tone in range(papr_model.TONES):
+        if tone in reserved:
+            tones.append((0, 0))
+        else:
+            tones.append((rng.choice((-level, level)), rng.choice((-level, level))))
+    return tones
+
+
+def qam16_symbol(rng, level, reserved):
+    points = (-3 * level, -level, level, 3 * level)
+    tones = []
+    for tone in range(papr_model.TONES):
+        if tone in reserved:
+            tones.append((0, 0))
+        else:
+            tones.append((rng.choice(points), rng.choice(points)))
+    return tones
+
+
+def random_symbol(rng, bits, extreme=0.0):
+    """Uniform components, with the given share set to full scale."""
+    top = 1 << (bits - 1)
+
+    def component():
+        if rng.random() < extreme:
+            return rng.choice((-top, top - 1))
+        return rng.randrange(-top, top)
+    return [(component(), component()) for _ in range(papr_model.TONES)]
+
+
+def peaks_symbol(rng):
+    """Band-limited time impulses from 3,000 LSB down to 100 LSB, so that clipped samples span a wide range of magnitudes.
+
+    Impulse i lies in quarter i mod 4 of the time axis, which after the bit-reversed inverse
+    transform puts the largest ones in every sample lane of a grid word.
+    """
+    tones = [[0.0, 0.0] for _ in range(papr_model.TONES)]
+    for index, amplitude in enumerate((12000, 8000, 5000, 3000, 2000, 1200, 700, 400)):
+        position = 256 * (index % 4) + rng.randrange(256)
+        phase = rng.uniform(0, 2 * math.pi)
+        for tone in range(papr_model.TONES):
+            angle = phase - 2 * math.pi * papr_model.bin_of_tone(tone) * position / papr_model.GRID_POINTS
+            tones[tone][0] += amplitude * math.cos(angle)
+            tones[tone][1] += amplitude * math.sin(angle)
+    return [(max(-32768, min(32767, int(round(i)))), max(-32768, min(32767, int(round(q))))) for i, q in tones]
+
+
+def comb_symbol(rng, magnitude):
+    """Bins 8m + 1 of the band at the given magnitude and one phase, all others zero."""
+    tones = [(0, 0)] * papr_model.TONES
+    angle = rng.uniform(0, 2 * math.pi)
+    for tone in range(1, papr_model.TONES, 8):
+        tones[tone] = (int(round(magnitude * 32768 * math.cos(angle))),
+                       int(round(magnitude * 32768 * math.sin(angle))))
+    return [(max(-32768, min(32767, i)), max(-32768, min(32767, q))) for i, q in tones]
+
+
+# Cases
+
+def build_cases():
+    """Return {name: (sets, [(tones, set index)], [(symbol, other set)])}.
+
+    Set 0 is always the reset set. Each contrast names a symbol whose output must differ under
+    another set, so that the run can tell which set the block used.
+    """
+    cases = {}
+
+    rng = random.Random(1001)
+    reserved = spread_tones(rng, 16)
+    realistic = dict(threshold=700, step=0x4000, spill_cap=0x0100, iterations=4, mask=mask_of(reserved))
+    cases["workload"] = ([realistic], [(qpsk_symbol(rng, 16384, reserved), 1) for _ in range(4)])
+
+    rng = random.Random(1002)
+    reserved = spread_tones(rng, 16)
+    passthrough = dict(threshold=400, step=0x6000, spill_cap=0x0200, iterations=0, mask=mask_of(reserved))
+    four = dict(threshold=450, step=0x4000, spill_cap=0x0100, iterations=7, mask=mask_of(reserved))
+    symbols = [(qpsk_symbol(rng, 16384, reserved), 1) for _ in range(3)]
+    symbols.append((qam16_symbol(rng, 5461, reserved), 2))
+    cases["iterations"] = ([passthrough, four], symbols, [(3, 1)])
+
+    rng = random.Random(1003)
+    reserved = spread_tones(rng, 16)
+    one = dict(threshold=650, step=0x5000, spill_cap=0x0180, iterations=1, mask=mask_of(reserved))
+    cases["grids_full"] = ([one], [(qpsk_symbol(rng, 16384, reserved), 1) for _ in range(5)])
+
+    rng = random.Random(1004)
+    first = spread_tones(rng, 16)
+    second = spread_tones(rng, 24)
+    set1 = dict(threshold=600, step=0x4000, spill_cap=0x0100, iterations=1, mask=mask_of(first))
+    set2 = dict(threshold=520, step=0x7fff, spill_cap=0x0400, iterations=1, mask=mask_of(second))
+    cases["apply_set"] = ([set1, set2], [(qpsk_symbol(rng, 16384, first), 1),
+                                         (qpsk_symbol(rng, 16384, second), 2)], [(0, 2), (1, 1)])
+
+    rng = random.Random(1005)
+    reserved = spread_tones(rng, 16)
+    one = dict(threshold=620, step=0x4800, spill_cap=0x0140, iterations=1, mask=mask_of(reserved))
+    cases["core_reset"] = ([one], [(qpsk_symbol(rng, 16384, reserved), 1) for _ in range(4)], [(3, 0)])
+
+    rng = random.Random(1006)
+    reserved = spread_tones(rng, 16)
+    one = dict(threshold=640, step=0x4000, spill_cap=0x0100, iterations=1, mask=mask_of(reserved))
+    staged = dict(threshold=500, step=0x6000, spill_cap=0x0155, iterations=1, mask=mask_of(reserved[:8]))
+    cases["cfg_reset"] = ([one, staged], [(qpsk_symbol(rng, 16384, reserved), 1),
+                                          (qpsk_symbol(rng, 16384, reserved), 0)], [(0, 0), (1, 1), (1, 2)])
+
+    rng = random.Random(1007)
+    reserved = spread_tones(rng, 16)
+    passthrough = dict(threshold=500, step=0x4000, spill_cap=0x0100, iterations=0, mask=mask_of(reserved))
+    cases["ready_drops"] = ([passthrough], [(random_symbol(rng, 16), 1) for _ in range(4)])
+
+    rng = random.Random(1008)
+    reserved = spread_tones(rng, 20)
+    sets = [dict(threshold=threshold, step=0x4000, spill_cap=0x0200, iterations=1, mask=mask_of(reserved))
+            for threshold in (0x0000, 0x0001, 0xFFFF, 1500)]
+    symbols = [(qpsk_symbol(rng, 16384, reserved), 1), (peaks_symbol(rng), 2),
+               (qpsk_symbol(rng, 16384, reserved), 3), (peaks_symbol(rng), 4)]
+    cases["threshold"] = (sets, symbols, [(0, 2), (1, 3), (2, 1), (3, 3)])
+
+    rng = random.Random(1009)
+    sets = []
+    symbols = []
+    # Symbols 1 and 3 carry full-scale random data, and their spill caps of 0x8000 and above
+    # let data tone corrections grow until the load sum X + C saturates.
+    for index, iterations in enumerate((2, 3, 4, 1)):
+        reserved = spread_tones(rng, rng.randrange(8, 40))
+        noisy = index % 2 == 1
+        low, high = (700, 900) if noisy else (300, 560)
+        cap = (0xFFFF, 0x8000)[index // 2] if noisy else rng.randrange(0, 0x800)
+        step = rng.randrange(0x6000, 0x10000) if noisy else rng.randrange(0, 0x10000)
+        sets.append(dict(threshold=rng.randrange(low, high), step=step, spill_cap=cap,
+                         iterations=iterations, mask=mask_of(reserved)))
+        data = random_symbol(rng, 16, 0.25) if noisy else qam16_symbol(rng, 6000, [])
+        symbols.append((data, index + 1))
+    cases["random"] = (sets, symbols)
+
+    rng = random.Random(1010)
+    first = spread_tones(rng, 16)
+    second = spread_tones(rng, 32)
+    set1 = dict(threshold=640, step=0x5000, spill_cap=0x0100, iterations=1, mask=mask_of(first))
+    set2 = dict(set1, mask=mask_of(second))
+    data = [qpsk_symbol(rng, 16384, []) for _ in range(3)]
+    cases["mask"] = ([set1, set2], [(data[0], 1), (data[1], 1), (data[2], 2)], [(1, 2), (2, 1)])
+
+    rng = random.Random(1011)
+    reserved = spread_tones(rng, 16)
+    saturating = dict(threshold=120, step=0x4000, spill_cap=0x0800, iterations=1, mask=mask_of(reserved))
+    cases["saturation"] = ([saturating], [(comb_symbol(rng, 0.99), 1)])
+
+    rng = random.Random(1012)
+    reserved = spread_tones(rng, 16)
+    passthrough = dict(threshold=600, step=0x4000, spill_cap=0x0100, iterations=0, mask=mask_of(reserved))
+    clipping = dict(threshold=300, step=0x7000, spill_cap=0x0300, iterations=1, mask=mask_of(reserved))
+    other = dict(threshold=800, step=0x2000, spill_cap=0x0000, iterations=0, mask=0)
+    symbols = [(qpsk_symbol(rng, 16384, reserved), 1) for _ in range(3)]
+    symbols.append((qpsk_symbol(rng, 16384, reserved), 3))
+    cases["stream"] = ([passthrough, clipping, other], symbols, [(2, 2), (3, 2)])
+    return cases
+
+
+# Output files
+
+def register_words(settings):
+    words = [settings[name] for name in REGISTER_ORDER]
+    words += [(settings["mask"] >> (32 * index)) & 0xFFFFFFFF for index in range(8)]
+    return words
+
+
+def write_lines(path, name, what, lines):
+    with open(path, "w") as handle:
+        handle.write("// %s for case %s\n" % (what, name))
+        handle.write("// Generated by tests/gen_cases.py from model/papr_model.py. Do not edit.\n")
+        handle.write("\n".join(lines) + "\n")
+
+
+def papr_db(tones):
+    """Peak-to-average power of the oversampled time signal, from a plain DFT."""
+    bins = [(papr_model.bin_of_tone(tone), complex(i, q)) for tone, (i, q) in enumerate(tones) if i or q]
+    if not bins:
+        return float("-inf")
+    power = []
+    for n in range(papr_model.GRID_POINTS):
+        turn = 2j * math.pi * n / papr_model.GRID_POINTS
+        power.append(abs(sum(value * cmath.exp(turn * k) for k, value in bins)) ** 2)
+    return 10 * math.log10(max(power) / (sum(power) / len(power)))
+
+
+def write_case(name, sets, symbols, contrasts=()):
+    folder = os.path.join(CASES_DIR, name)
+    os.makedirs(folder, exist_ok=True)
+    all_sets = [DEFAULTS] + list(sets)
+
+    lines = []
+    for index, settings in enumerate(all_sets):
+        lines.append("// set %d" % index)
+        lines += ["%08x" % word for word in register_words(settings)]
+    write_lines(os.path.join(folder, "sets.hex"), name, "Register sets (THRESHOLD, STEP, SPILL_CAP, "
+                "ITERATIONS as written, MASK0 to MASK7)", lines)
+
+    inputs = []
+    outputs = []
+    plan = []
+    for index, (tones, set_index) in enumerate(symbols):
+        started = time.time()
+        config = model_config(all_sets[set_index])
+        result = papr_model.process_symbol(tones, config)
+        changed = sum(1 for a, b in zip(tones, result) if a != b)
+        print("%s: symbol %d, set %d, %d iterations, %d tones changed, PAPR %.2f -> %.2f dB (%.1f s)"
+              % (name, index, set_index, config.iterations, changed,
+                 papr_db(tones), papr_db(result), time.time() - started))
+        inputs.append("// symbol %d" % index)
+        inputs += ["%016x" % beat for beat in papr_model.beats_from_tones(tones)]
+        outputs.append("// symbol %d" % index)
+        outputs += ["%016x" % beat for beat in papr_model.beats_from_tones(result)]
+        plan.append("%02x" % set_index)
+
+    # Check that each contrast tells the sets apart
+    for index, other in contrasts:
+        tones, set_index = symbols[index]
+        mine = papr_model.process_symbol(tones, model_config(all_sets[set_index]))
+        theirs = papr_model.process_symbol(tones, model_config(all_sets[other]))
+        differing = sum(1 for a, b in zip(mine, theirs) if a != b)
+        if not differing:
+            raise SystemExit("%s: symbol %d gives the same output under sets %d and %d" % (name, index, set_index, other))
+        print("%s: symbol %d, set %d against set %d: %d tones differ" % (name, index, set_index, other, differing))
+
+    write_lines(os.path.join(folder, "input.hex"), name, "Input beats, 128 a symbol", inputs)
+    write_lines(os.path.join(folder, "expected.hex"), name, "Expected output beats, 128 a symbol", outputs)
+    write_lines(os.path.join(folder, "plan.hex"), name, "Register set of each symbol", plan)
+
+
+def main(argv):
+    cases = build_cases()
+    names = argv or sorted(cases)
+    for name in names:
+        if name not in cases:
+            print("unknown case %s" % name)
+            return 1
+        write_case(name, *cases[name])
+    print("wrote %d cases to %s" % (len(names), os.path.relpath(CASES_DIR, ROOT)))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))
