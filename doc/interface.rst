@@ -238,7 +238,8 @@ Where requests meet
      - A read whose address handshake is at the same edge as the later
        handshake of a write, or earlier, returns the old value. A read
        whose address handshake is at least one ``clk_cfg`` edge later
-       returns the new value.
+       returns the new value, because a write is forwarded to a read that
+       is captured at the edge where the write takes effect.
    * - Apply against a start-of-symbol
      - A start-of-symbol beat accepted at ``clk_core`` edge T copies the
        applied set as it is just before edge T + 1 ns. An apply whose later
@@ -263,10 +264,15 @@ Resets
 ------
 
 Each reset is active low at its pin and passes a two-flop synchronizer into
-its own domain, so the logic enters reset two edges of its clock after the
-pin falls and leaves it two edges after the pin rises. Hold each reset low
-for at least four cycles of its clock. Both resets may be asserted and
-released in any order.
+its own domain. Count as edge 1 the first edge of the domain's clock that
+sees the pin at its new level. The ready and valid outputs of the domain
+(``in_ready``, ``out_valid``, ``cfg_awready``, ``cfg_wready``,
+``cfg_arready``, ``cfg_bvalid``, ``cfg_rvalid``) are cleared at edge 3 after
+the pin falls, and the logic behind them is reset from edge 4. After the pin
+rises, the logic leaves reset at edge 3 and the first transfer can be
+accepted at edge 4. A port therefore never accepts a transfer at an edge
+where the logic behind it is in reset. Hold each reset low for at least four
+cycles of its clock. Both resets may be asserted and released in any order.
 
 .. list-table::
    :header-rows: 1

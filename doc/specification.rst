@@ -230,9 +230,12 @@ free, where an entry becomes free in the cycle of its last read and can be
 written at the end of that cycle. Every sample is read exactly once, so
 every read is a last read. The schedules below keep at most two samples
 live in any bank, so every depth from 16 to 48 runs the same schedule and
-the sequencer never waits for a free entry. An assertion in the register
-file fires if a write finds its bank full, if two ports select one entry in
-a cycle, or if a read selects an entry that holds no sample.
+the sequencer never waits for a free entry. An assertion in the
+sequencer's allocator fires if a write finds its bank full. Assertions in
+the register file fire if two ports select one entry in a cycle, if a read
+selects an entry that holds no sample, or if a write lands on a sample that
+has not been read. Depths above 16 therefore add entries that the schedule
+never needs.
 
 .. list-table:: Port roles
    :header-rows: 1
@@ -277,13 +280,16 @@ c + 1. A register file write in cycle c is stored at the end of c.
      - noise in t + 8
    * - ``papr_projector``, projection
      - F in t, the correction and input words captured in t - 2 and t - 1
-     - four results in t + 4
+     - four results in t + 7
    * - ``papr_projector``, load
      - the correction and input words captured in t - 1
      - two sums in t
 
 The lanes split each product into partial products and a final sum, in two
-stages, and round and saturate in two more.
+stages, and round and saturate in two more. The projection pass is bound by
+the correction macro, which moves one tone a cycle, so the projector takes
+the four tones of a group one a cycle through one complex multiplier and
+presents the four results together.
 
 Butterfly pass of span 4 and above
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -429,21 +435,21 @@ correction words 2q and 2q+1. Cycles count from 4q.
        addresses 2q + 1
    * - 2
      - bins read on ports 0 to 3. Words 2q + 1 captured
-   * - 3 to 7
-     - projector
-   * - 7
-     - result of tone j by port 4 + j
-   * - 9
-     - tones 0 and 1 read on ports 4 and 5
+   * - 3 to 10
+     - projector, tone j entering in cycle 3 + j
    * - 10
+     - result of tone j by port 4 + j
+   * - 13
+     - tones 0 and 1 read on ports 4 and 5
+   * - 14
      - write correction word 2q. Tones 2 and 3 read on ports 4 and 5
-   * - 11
+   * - 15
      - write correction word 2q + 1
 
 Reads of the correction macro fall in cycles 4q and 4q + 1, and writes in
-4q + 2 and 4q + 3, so they never meet. When the forward output is forced to
-zero the grid is not read, and no select is set on ports 0 to 3. The pass
-takes 264 cycles.
+4q + 2 and 4q + 3 (those of group q - 3), so they never meet. When the
+forward output is forced to zero the grid is not read, and no select is set
+on ports 0 to 3. The pass takes 268 cycles.
 
 Pass latency and throughput
 ---------------------------
@@ -473,9 +479,9 @@ before.
      - 18
      - 269
    * - Projection (grid word to correction word 2q + 1)
-     - 11
+     - 15
      - 18
-     - 264
+     - 268
    * - Load
      - 5
      -
@@ -483,16 +489,16 @@ before.
    * - One iteration
      -
      -
-     - 6,126
+     - 6,130
    * - Four iterations
      -
      -
-     - 24,504
+     - 24,520
 
 A symbol starts processing when its input grid is full and a correction
 macro is free, and the sequencer needs one cycle to start it. The
 steady-state time between the first output beats of consecutive symbols is
-therefore about 24,510 cycles at ITERATIONS = 4, against the limit of
+therefore 24,521 cycles at ITERATIONS = 4, against the limit of
 26,000 and a symbol period near 35 us. Input arrival and output streaming
 overlap the next symbol.
 

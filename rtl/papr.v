@@ -47,19 +47,23 @@ module papr #(
   assign scan_out = 8'b0;
 
   // Resets
+  wire core_port_reset;
   wire core_reset;
+  wire cfg_port_reset;
   wire cfg_reset;
 
   papr_reset_sync u_core_reset (
-    .clock   (clk_core),
-    .reset_n (rst_core_n),
-    .reset   (core_reset)
+    .clock      (clk_core),
+    .reset_n    (rst_core_n),
+    .port_reset (core_port_reset),
+    .reset      (core_reset)
   );
 
   papr_reset_sync u_cfg_reset (
-    .clock   (clk_cfg),
-    .reset_n (rst_cfg_n),
-    .reset   (cfg_reset)
+    .clock      (clk_cfg),
+    .reset_n    (rst_cfg_n),
+    .port_reset (cfg_port_reset),
+    .reset      (cfg_reset)
   );
 
   // Configuration
@@ -69,7 +73,9 @@ module papr #(
 
   papr_cfg u_cfg (
     .clk            (clk_cfg),
+    .port_reset     (cfg_port_reset),
     .reset          (cfg_reset),
+    .test_enable    (scan_en),
     .cfg_awvalid    (cfg_awvalid),
     .cfg_awready    (cfg_awready),
     .cfg_awaddr     (cfg_awaddr),
@@ -104,7 +110,9 @@ module papr #(
 
   papr_in_stream u_in_stream (
     .clk           (clk_core),
+    .port_reset    (core_port_reset),
     .reset         (core_reset),
+    .test_enable   (scan_en),
     .in_valid      (in_valid),
     .in_ready      (in_ready),
     .in_sos        (in_sos),
@@ -131,6 +139,7 @@ module papr #(
 
   papr_out_stream u_out_stream (
     .clk                (clk_core),
+    .port_reset         (core_port_reset),
     .reset              (core_reset),
     .out_valid          (out_valid),
     .out_ready          (out_ready),

@@ -2,7 +2,9 @@
 
 module papr_cfg (
   input  wire         clk,
+  input  wire         port_reset,
   input  wire         reset,
+  input  wire         test_enable,
   input  wire         cfg_awvalid,
   output wire         cfg_awready,
   input  wire [7:0]   cfg_awaddr,
@@ -83,12 +85,12 @@ module papr_cfg (
   wire write_now = write_address_held & write_data_held;
 
   // staging and applied sets
-  reg [15:0]  threshold;
-  reg [15:0]  step;
-  reg [15:0]  spill_cap;
-  reg [2:0]   iterations;
-  reg [255:0] mask;
-  reg [306:0] applied_set;
+  wire [15:0]  threshold;
+  wire [15:0]  step;
+  wire [15:0]  spill_cap;
+  wire [2:0]   iterations;
+  wire [255:0] mask;
+  reg  [306:0] applied_set;
 
   // byte enables of the held write
   wire [31:0] strobe_mask = {{8{write_strobe_hold[3]}},
@@ -104,78 +106,193 @@ module papr_cfg (
   wire write_iterations = write_now & (write_address_hold == ADDRESS_ITERATIONS) & write_strobe_hold[0];
   wire write_mask       = write_now & (write_address_hold[5:3] == 3'b001);
   wire apply            = write_ctrl & write_strobe_hold[0] & write_data_hold[0];
+  wire [2:0] clamped_iterations = (write_data_hold[7:0] > 8'd4) ? 3'd4 : write_data_hold[2:0];
 
-  // merge the written bytes
-  wire [15:0] merged_threshold = (threshold & ~strobe_mask[15:0]) | (write_data_hold[15:0] & strobe_mask[15:0]);
-  wire [15:0] merged_step      = (step & ~strobe_mask[15:0]) | (write_data_hold[15:0] & strobe_mask[15:0]);
-  wire [15:0] merged_spill_cap = (spill_cap & ~strobe_mask[15:0]) | (write_data_hold[15:0] & strobe_mask[15:0]);
-  wire [2:0]  clamped_iterations = (write_data_hold[7:0] > 8'd4) ? 3'd4 : write_data_hold[2:0];
+  // Every staging byte lane has its own clock gate, so its flops load the
+  // held write data directly. Reset opens every gate and selects the
+  // default value of the lane.
+  wire [15:0] threshold_data = reset ? DEFAULT_THRESHOLD : write_data_hold[15:0];
+  wire [15:0] step_data = reset ? DEFAULT_STEP : write_data_hold[15:0];
+  wire [15:0] spill_cap_data = reset ? DEFAULT_SPILL_CAP : write_data_hold[15:0];
+  wire [2:0]  iterations_data = reset ? DEFAULT_ITERATIONS : clamped_iterations;
+  wire [31:0] mask_data = reset ? 32'b0 : write_data_hold;
 
-  // next staging values
-  reg [15:0]  threshold_next;
-  reg [15:0]  step_next;
-  reg [15:0]  spill_cap_next;
-  reg [2:0]   iterations_next;
-  reg [255:0] mask_next;
-  integer     word;
+  // two-byte registers
+  genvar lane;
+  generate
+    for (lane = 0; lane < 2; lane = lane + 1) begin : half_lanes
+      wire       threshold_clock;
+      wire       step_clock;
+      wire       spill_cap_clock;
+      reg  [7:0] threshold_byte;
+      reg  [7:0] step_byte;
+      reg  [7:0] spill_cap_byte;
 
-  always @(*) begin
-    threshold_next = threshold;
-    step_next = step;
-    spill_cap_next = spill_cap;
-    iterations_next = iterations;
-    mask_next = mask;
-    if (write_threshold)
-      threshold_next = merged_threshold;
-    if (write_step)
-      step_next = merged_step;
-    if (write_spill_cap)
-      spill_cap_next = merged_spill_cap;
-    if (write_iterations)
-      iterations_next = clamped_iterations;
-    for (word = 0; word < 8; word = word + 1)
-      if (write_mask && write_address_hold[2:0] == word[2:0])
-        mask_next[32*word +: 32] = (mask[32*word +: 32] & ~strobe_mask) | (write_data_hold & strobe_mask);
+      papr_clock_gate u_threshold_gate (
+        .clock       (clk),
+        .enable      ((write_threshold & write_strobe_hold[lane]) | reset),
+        .test_enable (test_enable),
+        .gated_clock (threshold_clock)
+      );
+
+      papr_clock_gate u_step_gate (
+        .clock       (clk),
+        .enable      ((write_step & write_strobe_hold[lane]) | reset),
+        .test_enable (test_enable),
+        .gated_clock (step_clock)
+      );
+
+      papr_clock_gate u_spill_cap_gate (
+        .clock       (clk),
+        .enable      ((write_spill_cap & write_strobe_hold[lane]) | reset),
+        .test_enable (test_enable),
+        .gated_clock (spill_cap_clock)
+      );
+
+      always @(posedge threshold_clock) begin
+        threshold_byte <= threshold_data[8*lane +: 8];
+      end
+
+      always @(posedge step_clock) begin
+        step_byte <= step_data[8*lane +: 8];
+      end
+
+      always @(posedge spill_cap_clock) begin
+        spill_cap_byte <= spill_cap_data[8*lane +: 8];
+      end
+
+      assign threshold[8*lane +: 8] = threshold_byte;
+      assign step[8*lane +: 8] = step_byte;
+      assign spill_cap[8*lane +: 8] = spill_cap_byte;
+    end
+  endgenerate
+
+  // iteration count
+  wire       iterations_clock;
+  reg  [2:0] iterations_value;
+
+  papr_clock_gate u_iterations_gate (
+    .clock       (clk),
+    .enable      (write_iterations | reset),
+    .test_enable (test_enable),
+    .gated_clock (iterations_clock)
+  );
+
+  always @(posedge iterations_clock) begin
+    iterations_value <= iterations_data;
+  end
+
+  assign iterations = iterations_value;
+
+  // mask words, lane 4n + b is byte b of MASKn
+  wire [7:0] write_mask_word = write_mask ? 8'b1 << write_address_hold[2:0] : 8'b0;
+
+  generate
+    for (lane = 0; lane < 32; lane = lane + 1) begin : mask_lanes
+      wire       mask_clock;
+      reg  [7:0] mask_byte;
+
+      papr_clock_gate u_gate (
+        .clock       (clk),
+        .enable      ((write_mask_word[lane / 4] & write_strobe_hold[lane % 4]) | reset),
+        .test_enable (test_enable),
+        .gated_clock (mask_clock)
+      );
+
+      always @(posedge mask_clock) begin
+        mask_byte <= mask_data[8*(lane % 4) +: 8];
+      end
+
+      assign mask[8*lane +: 8] = mask_byte;
+    end
+  endgenerate
+
+  // applied set
+  // Its reset value is selected explicitly. Copying the staging set while
+  // it resets would hand the core, for one cycle, a set that was never
+  // applied.
+  wire applied_clock;
+
+  papr_clock_gate u_applied_gate (
+    .clock       (clk),
+    .enable      (apply | reset),
+    .test_enable (test_enable),
+    .gated_clock (applied_clock)
+  );
+
+  always @(posedge applied_clock) begin
+    if (reset)
+      applied_set <= {256'b0, DEFAULT_ITERATIONS, DEFAULT_SPILL_CAP, DEFAULT_STEP, DEFAULT_THRESHOLD};
+    else
+      applied_set <= {mask, iterations, spill_cap, step, threshold};
   end
 
   // select the read word
-  // The read data register samples the next staging values, so a read whose
-  // capture edge is also the edge of a write returns the written value.
-  reg [31:0] read_word;
+  reg [31:0] stored_word;
 
   always @(*) begin
-    read_word = 32'b0;
+    stored_word = 32'b0;
     case (read_address_sample)
       ADDRESS_STATUS:
-        read_word = {status_dropped, 15'b0, status_busy};
+        stored_word = {status_dropped, 15'b0, status_busy};
       ADDRESS_THRESHOLD:
-        read_word = {16'b0, threshold_next};
+        stored_word = {16'b0, threshold};
       ADDRESS_STEP:
-        read_word = {16'b0, step_next};
+        stored_word = {16'b0, step};
       ADDRESS_SPILL_CAP:
-        read_word = {16'b0, spill_cap_next};
+        stored_word = {16'b0, spill_cap};
       ADDRESS_ITERATIONS:
-        read_word = {29'b0, iterations_next};
+        stored_word = {29'b0, iterations};
       default:
         if (read_address_sample[5:3] == 3'b001)
-          read_word = mask_next[32*read_address_sample[2:0] +: 32];
+          stored_word = mask[32*read_address_sample[2:0] +: 32];
     endcase
   end
 
-  // write channels
+  // A read captured at the edge that writes its register returns the
+  // written value, so the held write is merged into the stored word.
+  wire        read_match = write_now & (write_address_hold == read_address_sample);
+  wire        bypass_half = read_match & (write_threshold | write_step | write_spill_cap);
+  wire        bypass_mask = read_match & write_mask;
+  wire        bypass_iterations = read_match & write_iterations;
+  wire [31:0] merged_word = (stored_word & ~strobe_mask) | (write_data_hold & strobe_mask);
+  reg  [31:0] read_word;
+
+  always @(*) begin
+    read_word = stored_word;
+    if (bypass_half)
+      read_word = {16'b0, merged_word[15:0]};
+    if (bypass_mask)
+      read_word = merged_word;
+    if (bypass_iterations)
+      read_word = {29'b0, clamped_iterations};
+  end
+
+  // write channel ports
   always @(posedge clk) begin
-    if (reset) begin
+    if (port_reset) begin
       write_address_ready <= 1'b0;
-      write_address_offered <= 1'b0;
-      write_address_held <= 1'b0;
       write_data_ready <= 1'b0;
-      write_data_offered <= 1'b0;
-      write_data_held <= 1'b0;
       response_valid <= 1'b0;
     end else begin
       write_address_ready <= ~write_address_ready & ~write_address_taken & ~write_address_held & ~response_valid;
-      write_address_offered <= write_address_ready;
       write_data_ready <= ~write_data_ready & ~write_data_taken & ~write_data_held & ~response_valid;
+      if (response_valid)
+        response_valid <= ~cfg_bready;
+      else
+        response_valid <= write_now;
+    end
+  end
+
+  // write channel state
+  always @(posedge clk) begin
+    if (reset) begin
+      write_address_offered <= 1'b0;
+      write_address_held <= 1'b0;
+      write_data_offered <= 1'b0;
+      write_data_held <= 1'b0;
+    end else begin
+      write_address_offered <= write_address_ready;
       write_data_offered <= write_data_ready;
       if (write_address_taken)
         write_address_held <= 1'b1;
@@ -185,10 +302,6 @@ module papr_cfg (
         write_data_held <= 1'b1;
       else if (write_now)
         write_data_held <= 1'b0;
-      if (response_valid)
-        response_valid <= ~cfg_bready;
-      else
-        response_valid <= write_now;
     end
   end
 
@@ -202,15 +315,13 @@ module papr_cfg (
     end
   end
 
-  // read channels
+  // read channel ports
   always @(posedge clk) begin
-    if (reset) begin
+    if (port_reset) begin
       read_address_ready <= 1'b0;
-      read_address_offered <= 1'b0;
       read_valid <= 1'b0;
     end else begin
       read_address_ready <= ~read_address_ready & ~read_address_taken & ~read_valid;
-      read_address_offered <= read_address_ready;
       if (read_valid)
         read_valid <= ~cfg_rready;
       else
@@ -218,29 +329,17 @@ module papr_cfg (
     end
   end
 
+  // read channel state
+  always @(posedge clk) begin
+    if (reset)
+      read_address_offered <= 1'b0;
+    else
+      read_address_offered <= read_address_ready;
+  end
+
   always @(posedge clk) begin
     if (read_address_taken)
       read_data <= read_word;
-  end
-
-  // staging and applied registers
-  always @(posedge clk) begin
-    if (reset) begin
-      threshold <= DEFAULT_THRESHOLD;
-      step <= DEFAULT_STEP;
-      spill_cap <= DEFAULT_SPILL_CAP;
-      iterations <= DEFAULT_ITERATIONS;
-      mask <= 256'b0;
-      applied_set <= {256'b0, DEFAULT_ITERATIONS, DEFAULT_SPILL_CAP, DEFAULT_STEP, DEFAULT_THRESHOLD};
-    end else begin
-      threshold <= threshold_next;
-      step <= step_next;
-      spill_cap <= spill_cap_next;
-      iterations <= iterations_next;
-      mask <= mask_next;
-      if (apply)
-        applied_set <= {mask, iterations, spill_cap, step, threshold};
-    end
   end
 
   assign cfg_awready = write_address_ready;

@@ -2,7 +2,9 @@
 
 module papr_in_stream (
   input  wire         clk,
+  input  wire         port_reset,
   input  wire         reset,
+  input  wire         test_enable,
   input  wire         in_valid,
   output wire         in_ready,
   input  wire         in_sos,
@@ -70,15 +72,20 @@ module papr_in_stream (
                | (open_next & (count_next == 7'd127) & (fill_next ? full_next[0] : full_next[1]) & ready);
 
   always @(posedge clk) begin
-    if (reset) begin
+    if (port_reset)
       ready <= 1'b0;
+    else
+      ready <= ~no_room;
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
       ready_offered <= 1'b0;
       symbol_open <= 1'b0;
       fill_grid <= 1'b0;
       full <= 2'b00;
       request <= 1'b0;
     end else begin
-      ready <= ~no_room;
       ready_offered <= ready;
       symbol_open <= open_next;
       fill_grid <= fill_next;
@@ -96,14 +103,31 @@ module papr_in_stream (
   end
 
   // configuration copies
-  reg [306:0] config0;
-  reg [306:0] config1;
+  wire config0_clock;
+  wire config1_clock;
+  reg  [306:0] config0;
+  reg  [306:0] config1;
 
-  always @(posedge clk) begin
-    if (start & ~fill_grid)
-      config0 <= applied;
-    if (start & fill_grid)
-      config1 <= applied;
+  papr_clock_gate u_config0_gate (
+    .clock       (clk),
+    .enable      ((start & ~fill_grid) | reset),
+    .test_enable (test_enable),
+    .gated_clock (config0_clock)
+  );
+
+  papr_clock_gate u_config1_gate (
+    .clock       (clk),
+    .enable      ((start & fill_grid) | reset),
+    .test_enable (test_enable),
+    .gated_clock (config1_clock)
+  );
+
+  always @(posedge config0_clock) begin
+    config0 <= applied;
+  end
+
+  always @(posedge config1_clock) begin
+    config1 <= applied;
   end
 
   // dropped symbols, saturating

@@ -2,6 +2,7 @@
 
 module papr_out_stream (
   input  wire        clk,
+  input  wire        port_reset,
   input  wire        reset,
   output wire        out_valid,
   input  wire        out_ready,
@@ -101,7 +102,6 @@ module papr_out_stream (
       write_pointer <= 3'b001;
       read_pointer <= 3'b001;
       held <= 2'd0;
-      beat_valid <= 1'b0;
       beat_first <= 1'b0;
       beat_macro <= 1'b0;
     end else begin
@@ -110,12 +110,18 @@ module papr_out_stream (
       if (pop)
         read_pointer <= {read_pointer[1:0], read_pointer[2]};
       held <= held + {1'b0, arriving} - {1'b0, pop};
-      beat_valid <= available | (beat_valid & ~out_ready);
       if (pop)
         beat_first <= source[64];
       if (last_taken)
         beat_macro <= ~beat_macro;
     end
+  end
+
+  always @(posedge clk) begin
+    if (port_reset)
+      beat_valid <= 1'b0;
+    else
+      beat_valid <= available | (beat_valid & ~out_ready);
   end
 
   always @(posedge clk) begin

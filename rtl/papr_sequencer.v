@@ -69,19 +69,19 @@ module papr_sequencer #(
   reg          grid_select;
   reg          issuing;
   reg  [7:0]   slot;
-  reg  [12:0]  token_valid;
-  reg  [103:0] token_slot;
+  reg  [13:0]  token_valid;
+  reg  [111:0] token_slot;
 
   assign correction_macro = process_grid;
 
   // Slot pipeline, stage d holds the slot whose relative cycle d comes next
-  wire [13:0]  stage_valid = {token_valid, issuing};
-  wire [111:0] stage_bits = {token_slot, slot};
-  wire [7:0]   stage_slot [0:13];
+  wire [14:0]  stage_valid = {token_valid, issuing};
+  wire [119:0] stage_bits = {token_slot, slot};
+  wire [7:0]   stage_slot [0:14];
 
   genvar tap;
   generate
-    for (tap = 0; tap < 14; tap = tap + 1) begin : stages
+    for (tap = 0; tap < 15; tap = tap + 1) begin : stages
       assign stage_slot[tap] = stage_bits[8*tap +: 8];
     end
   endgenerate
@@ -103,7 +103,7 @@ module papr_sequencer #(
   wire wide_end        = wide & stage_valid[11] & (&stage_slot[11]);
   wire narrow_end      = narrow & stage_valid[9] & (&stage_slot[9]);
   wire clip_end        = is_clip & stage_valid[13] & (&stage_slot[13]);
-  wire project_end     = is_project & stage_valid[8] & (&stage_slot[8]);
+  wire project_end     = is_project & stage_valid[12] & (&stage_slot[12]);
   wire pass_end        = load_end | wide_end | narrow_end | clip_end | project_end;
   wire symbol_end      = project_end & last_iteration;
 
@@ -171,8 +171,8 @@ module papr_sequencer #(
   wire       input_read = stage_valid[0] & ((is_load & ~read_slot[7]) | (is_project & last_iteration & ~read_slot[1]));
   wire [6:0] spectrum_address = is_load ? read_slot[6:0] : {read_slot[7:2], read_slot[0]};
   wire       correction_read = stage_valid[0] & ~first & ((is_load & ~read_slot[7]) | (is_project & ~read_slot[1]));
-  wire [7:0] store_slot = stage_slot[10];
-  wire       correction_store = is_project & stage_valid[10] & ~store_slot[1];
+  wire [7:0] store_slot = stage_slot[14];
+  wire       correction_store = is_project & stage_valid[14] & ~store_slot[1];
   wire [6:0] correction_store_address = {store_slot[7:2], store_slot[0]};
 
   // Register file writes, ports 0 to 3
@@ -187,7 +187,7 @@ module papr_sequencer #(
   wire       lanes_paired = wide & stage_valid[8] & ~stage_slot[8][0];
   wire       lanes_crossed = wide & stage_valid[8] & stage_slot[8][0];
   wire       noise_write = is_clip & stage_valid[11];
-  wire       result_write = is_project & stage_valid[7] & (stage_slot[7][1:0] == 2'd0);
+  wire       result_write = is_project & stage_valid[10] & (stage_slot[10][1:0] == 2'd0);
   wire       high_write = lanes_straight | lanes_paired | lanes_crossed | noise_write | result_write;
 
   wire [7:0] bank_want = {{4{high_write}}, {2{word_write | sums_high}}, {2{word_write | sums_low}}};
@@ -203,14 +203,15 @@ module papr_sequencer #(
   wire high_read_span2 = stage_valid[8] & span2;
   wire high_read_first = stage_valid[10] & wide & ~stage_slot[10][0];
   wire high_read_second = stage_valid[10] & wide & stage_slot[10][0];
-  wire high_read_tones_low = stage_valid[9] & is_project & (stage_slot[9][1:0] == 2'd0);
-  wire high_read_tones_high = stage_valid[9] & is_project & (stage_slot[9][1:0] == 2'd1);
+  wire high_read_tones_low = stage_valid[13] & is_project & (stage_slot[13][1:0] == 2'd0);
+  wire high_read_tones_high = stage_valid[13] & is_project & (stage_slot[13][1:0] == 2'd1);
   wire high_read_sums = stage_valid[4] & is_load & ~stage_slot[4][7] & ~stage_slot[4][0];
 
   // Entry allocation state, one slice of ENTRIES bits per bank
   reg  [8*ENTRIES-1:0] bank_write;
   reg  [8*ENTRIES-1:0] bank_write_age2;
   reg  [8*ENTRIES-1:0] bank_write_age3;
+  reg  [2*ENTRIES-1:0] upper_write_age4;
   reg  [8*ENTRIES-1:0] bank_free;
   wire [8*ENTRIES-1:0] bank_write_next;
   wire [8*ENTRIES-1:0] bank_free_next;
@@ -220,6 +221,10 @@ module papr_sequencer #(
   wire [DEPTH-1:0] entry_age1 [0:7];
   wire [DEPTH-1:0] entry_age2 [0:7];
   wire [DEPTH-1:0] entry_age3 [0:7];
+
+  // Projection results of banks 6 and 7 are read four cycles after their write
+  wire [DEPTH-1:0] entry6_age4 = spread(3'd6, upper_write_age4[0 +: ENTRIES]);
+  wire [DEPTH-1:0] entry7_age4 = spread(3'd7, upper_write_age4[ENTRIES +: ENTRIES]);
 
   genvar bank;
   generate
@@ -248,13 +253,17 @@ module papr_sequencer #(
     read_select_next[3*DEPTH +: DEPTH] = ({DEPTH{low_read_direct | low_read_span2 | low_read_first}} & entry_age1[3])
                                        | ({DEPTH{low_read_second}} & entry_age2[1]);
     read_select_next[4*DEPTH +: DEPTH] = ({DEPTH{high_read_direct | high_read_span2}} & entry_age1[4])
-                                       | ({DEPTH{high_read_first | high_read_tones_low}} & entry_age2[4])
-                                       | ({DEPTH{high_read_second | high_read_tones_high}} & entry_age3[6])
+                                       | ({DEPTH{high_read_first}} & entry_age2[4])
+                                       | ({DEPTH{high_read_tones_low}} & entry_age3[4])
+                                       | ({DEPTH{high_read_second}} & entry_age3[6])
+                                       | ({DEPTH{high_read_tones_high}} & entry6_age4)
                                        | ({DEPTH{high_read_sums}} & entry_age2[0]);
     read_select_next[5*DEPTH +: DEPTH] = ({DEPTH{high_read_direct}} & entry_age1[5])
                                        | ({DEPTH{high_read_span2}} & entry_age1[6])
-                                       | ({DEPTH{high_read_first | high_read_tones_low}} & entry_age2[5])
-                                       | ({DEPTH{high_read_second | high_read_tones_high}} & entry_age3[7])
+                                       | ({DEPTH{high_read_first}} & entry_age2[5])
+                                       | ({DEPTH{high_read_tones_low}} & entry_age3[5])
+                                       | ({DEPTH{high_read_second}} & entry_age3[7])
+                                       | ({DEPTH{high_read_tones_high}} & entry7_age4)
                                        | ({DEPTH{high_read_sums}} & entry_age2[1]);
     read_select_next[6*DEPTH +: DEPTH] = ({DEPTH{high_read_direct | high_read_first}} & entry_age1[6])
                                        | ({DEPTH{high_read_span2}} & entry_age1[5])
@@ -315,12 +324,12 @@ module papr_sequencer #(
       grid_select <= 1'b0;
       issuing <= 1'b0;
       slot <= 8'd0;
-      token_valid <= 13'd0;
-      token_slot <= 104'd0;
+      token_valid <= 14'd0;
+      token_slot <= 112'd0;
     end else begin
       finishing <= symbol_end;
-      token_valid <= {token_valid[11:0], issuing};
-      token_slot <= {token_slot[95:0], slot};
+      token_valid <= {token_valid[12:0], issuing};
+      token_slot <= {token_slot[103:0], slot};
 
       if (issuing) begin
         slot <= slot + 8'd1;
@@ -342,7 +351,7 @@ module papr_sequencer #(
       end
 
       if (pass_end) begin
-        token_valid <= 13'd0;
+        token_valid <= 14'd0;
         issuing <= ~symbol_end;
         grid_select <= ~grid_select;
         case (kind)
@@ -411,6 +420,7 @@ module papr_sequencer #(
       bank_write <= {8*ENTRIES{1'b0}};
       bank_write_age2 <= {8*ENTRIES{1'b0}};
       bank_write_age3 <= {8*ENTRIES{1'b0}};
+      upper_write_age4 <= {2*ENTRIES{1'b0}};
       bank_free <= {8*ENTRIES{1'b1}};
       word_source <= 5'd0;
       result_source <= 5'd0;
@@ -444,6 +454,7 @@ module papr_sequencer #(
       bank_write <= bank_write_next;
       bank_write_age2 <= bank_write;
       bank_write_age3 <= bank_write_age2;
+      upper_write_age4 <= bank_write_age3[ENTRIES*6 +: 2*ENTRIES];
       bank_free <= bank_free_next;
       word_source <= {sums_write,
                       word_write & grid_select & word_crossed,

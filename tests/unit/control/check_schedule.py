@@ -4,7 +4,7 @@
 import argparse
 import sys
 
-PASS_LENGTH = {"load": 261, "wide": 267, "narrow": 265, "clip": 269, "project": 264}
+PASS_LENGTH = {"load": 261, "wide": 267, "narrow": 265, "clip": 269, "project": 268}
 
 WORD_SOURCES = ["g0.{k}", "g0.{x}", "g1.{k}", "g1.{x}", "sum.{h}"]
 RESULT_SOURCES = [
@@ -162,13 +162,13 @@ def build_pass(schedule, base, spec, source, target, mask, tag_prefix):
             add(t + 2, ("capture1",), 1)
             add(t + 3, ("reserved",), (mask >> (4 * q)) & 15)
             for j in range(4):
-                add(t + 7, ("write", 4 + j), ((tag_prefix, "R", q, j), f"p{j}"))
-            add(t + 9, ("read", 4), (tag_prefix, "R", q, 0))
-            add(t + 9, ("read", 5), (tag_prefix, "R", q, 1))
-            add(t + 10, ("read", 4), (tag_prefix, "R", q, 2))
-            add(t + 10, ("read", 5), (tag_prefix, "R", q, 3))
-            add(t + 10, ("sram", "corr"), ("w", 2 * q))
-            add(t + 11, ("sram", "corr"), ("w", 2 * q + 1))
+                add(t + 10, ("write", 4 + j), ((tag_prefix, "R", q, j), f"p{j}"))
+            add(t + 13, ("read", 4), (tag_prefix, "R", q, 0))
+            add(t + 13, ("read", 5), (tag_prefix, "R", q, 1))
+            add(t + 14, ("read", 4), (tag_prefix, "R", q, 2))
+            add(t + 14, ("read", 5), (tag_prefix, "R", q, 3))
+            add(t + 14, ("sram", "corr"), ("w", 2 * q))
+            add(t + 15, ("sram", "corr"), ("w", 2 * q + 1))
         return PASS_LENGTH["project"]
 
     raise ValueError(kind)

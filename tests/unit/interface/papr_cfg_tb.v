@@ -6,7 +6,7 @@ module papr_cfg_tb;
   reg clk = 1'b0;
   always #1 clk = ~clk;
 
-  reg         reset = 1'b1;
+  reg         reset_n = 1'b0;
   reg         awvalid = 1'b0;
   reg  [7:0]  awaddr = 8'd0;
   reg         wvalid = 1'b0;
@@ -27,10 +27,21 @@ module papr_cfg_tb;
   wire [31:0] rdata;
   wire [1:0]  rresp;
   wire [306:0] applied;
+  wire        port_reset;
+  wire        reset;
+
+  papr_reset_sync u_reset (
+    .clock      (clk),
+    .reset_n    (reset_n),
+    .port_reset (port_reset),
+    .reset      (reset)
+  );
 
   papr_cfg dut (
     .clk            (clk),
+    .port_reset     (port_reset),
     .reset          (reset),
+    .test_enable    (1'b0),
     .cfg_awvalid    (awvalid),
     .cfg_awready    (awready),
     .cfg_awaddr     (awaddr),
@@ -175,6 +186,9 @@ module papr_cfg_tb;
 
   // monitor state
   reg         previous_reset = 1'b1;
+  reg         previous_port_reset = 1'b1;
+  reg         reset_done = 1'b0;
+  integer     edges_since_reset = 0;
   reg         address_accepted = 1'b0;
   reg         data_accepted = 1'b0;
   integer     address_edge = 0;
@@ -192,6 +206,8 @@ module papr_cfg_tb;
   reg  [31:0] expect_rdata;
   reg  [7:0]  last_write_address = 8'hFF;
   integer     last_write_edge = -100;
+
+  reg         handshake;
 
   // handshakes for the master
   reg         seen_address = 1'b0;
@@ -212,6 +228,8 @@ module papr_cfg_tb;
   integer resets_in_transaction = 0;
   integer writes_done = 0;
   integer reads_done = 0;
+  integer entry_handshakes = 0;
+  integer first_edge_handshakes = 0;
 
   task fail;
     input [8*64-1:0] message;
@@ -230,13 +248,26 @@ module papr_cfg_tb;
     seen_read_address <= 1'b0;
     seen_read_data <= 1'b0;
 
+    // handshakes against the logic reset
+    handshake = (awvalid && awready === 1'b1) || (wvalid && wready === 1'b1) || (arvalid && arready === 1'b1)
+              || (bvalid === 1'b1 && bready) || (rvalid === 1'b1 && rready);
+    if (handshake && reset !== 1'b0)
+      fail("handshake at an edge where the logic is in reset");
+    if (handshake && port_reset === 1'b1 && reset === 1'b0)
+      entry_handshakes = entry_handshakes + 1;
+    if (handshake && reset === 1'b0 && edges_since_reset == 0)
+      first_edge_handshakes = first_edge_handshakes + 1;
+
     // outputs after the previous edge
-    if (previous_reset) begin
-      if (awready || wready || arready || bvalid || rvalid)
+    if (reset_done && applied !== model_applied)
+      fail("applied set differs from the model");
+    if (previous_port_reset) begin
+      if (awready === 1'b1 || wready === 1'b1 || arready === 1'b1 || bvalid === 1'b1 || rvalid === 1'b1)
         fail("ready or valid high in reset");
+    end else if (previous_reset) begin
+      if (bvalid !== 1'b0 || rvalid !== 1'b0)
+        fail("response valid after reset");
     end else begin
-      if (applied !== model_applied)
-        fail("applied set differs from the model");
       if (bvalid !== expect_bvalid)
         fail("bvalid timing");
       if (rvalid !== expect_rvalid)
@@ -258,8 +289,9 @@ module papr_cfg_tb;
       if (rvalid && !rready)
         rready_drops = rready_drops + 1;
     end
+    previous_port_reset <= port_reset !== 1'b0;
 
-    if (reset) begin
+    if (reset !== 1'b0) begin
       if (address_accepted || data_accepted || read_accepted)
         resets_in_transaction = resets_in_transaction + 1;
       model_defaults;
@@ -271,8 +303,12 @@ module papr_cfg_tb;
       expect_bvalid = 1'b0;
       expect_rvalid = 1'b0;
       previous_reset <= 1'b1;
+      if (reset === 1'b1)
+        reset_done = 1'b1;
+      edges_since_reset = 0;
     end else begin
       previous_reset <= 1'b0;
+      edges_since_reset = edges_since_reset + 1;
 
       // write channels
       if (awvalid && awready) begin
@@ -386,6 +422,7 @@ module papr_cfg_tb;
   reg  [3:0]  write_strobe_value;
   reg  [7:0]  read_address_value;
   integer     reset_left = 0;
+  reg         master_run;
   integer     write_age = 0;
   integer     read_age = 0;
   reg         access_after_reset = 1'b0;
@@ -438,10 +475,14 @@ module papr_cfg_tb;
     if (below(8) == 0)
       status_dropped <= random32(0);
 
-    // resets in mid-traffic
-    if (reset_left > 0) begin
+    // resets in mid-traffic, with the master running on until the pin rises
+    master_run = 1'b1;
+    if (reset_left > 1) begin
       reset_left = reset_left - 1;
-      reset <= 1'b1;
+      reset_n <= 1'b0;
+    end else if (reset_left == 1) begin
+      reset_left = 0;
+      reset_n <= 1'b0;
       awvalid <= 1'b0;
       wvalid <= 1'b0;
       arvalid <= 1'b0;
@@ -451,13 +492,17 @@ module papr_cfg_tb;
         write_finishes = write_takes;
       if (read_takes != read_finishes)
         read_finishes = read_takes;
-      access_after_reset = reset_left == 0;
+      access_after_reset = 1'b1;
+      master_run = 1'b0;
     end else if (reset_request > 0 || (reset_rate > 0 && below(reset_rate) == 0)) begin
       reset_left = 4 + below(5);
       reset_request = 0;
-      reset <= 1'b1;
+      reset_n <= 1'b0;
     end else begin
-      reset <= 1'b0;
+      reset_n <= 1'b1;
+    end
+
+    if (master_run) begin
 
       // write address and data
       write_age = write_state == 0 ? 0 : write_age + 1;
@@ -750,8 +795,11 @@ module papr_cfg_tb;
              bready_drops, rready_drops, reads_old, reads_new);
     $display("cfg: resets in a transaction %0d, accesses in the first cycle after reset %0d",
              resets_in_transaction, first_cycle_accesses);
+    $display("cfg: handshakes as the ports entered reset %0d, at the first edge out of reset %0d",
+             entry_handshakes, first_edge_handshakes);
     if (address_first == 0 || data_first == 0 || same_edge == 0 || bready_drops == 0 || rready_drops == 0
         || reads_old == 0 || reads_new == 0 || resets_in_transaction == 0 || first_cycle_accesses == 0
+        || entry_handshakes == 0 || first_edge_handshakes == 0
         || clamps == 0 || applies == 0 || partial_strobes == 0 || unmapped_accesses == 0) begin
       errors = errors + 1;
       $display("ERROR a timing case was not reached");

@@ -6,7 +6,7 @@ module papr_in_stream_tb;
   reg clk = 1'b0;
   always #0.5 clk = ~clk;
 
-  reg          reset = 1'b1;
+  reg          reset_n = 1'b0;
   reg          in_valid = 1'b0;
   reg          in_sos = 1'b0;
   reg  [63:0]  in_data = 64'd0;
@@ -21,10 +21,21 @@ module papr_in_stream_tb;
   wire [6:0]   write_address;
   wire [63:0]  write_data;
   wire [15:0]  dropped;
+  wire         port_reset;
+  wire         reset;
+
+  papr_reset_sync u_reset (
+    .clock      (clk),
+    .reset_n    (reset_n),
+    .port_reset (port_reset),
+    .reset      (reset)
+  );
 
   papr_in_stream dut (
     .clk           (clk),
+    .port_reset    (port_reset),
     .reset         (reset),
+    .test_enable   (1'b0),
     .in_valid      (in_valid),
     .in_ready      (in_ready),
     .in_sos        (in_sos),
@@ -86,6 +97,7 @@ module papr_in_stream_tb;
   integer     full_edge [0:1];
   integer     model_dropped = 0;
   reg         previous_reset = 1'b1;
+  reg         previous_port_reset = 1'b1;
   integer     edges_since_reset = 0;
   reg         closing_low = 1'b0;
   reg  [1:0]  release_grid = 2'b00;
@@ -117,6 +129,7 @@ module papr_in_stream_tb;
   integer resets_in_symbol = 0;
   integer resets_both_full = 0;
   integer accepts_after_reset = 0;
+  integer entry_accepts = 0;
 
   integer index;
   reg [63:0] word;
@@ -126,10 +139,19 @@ module papr_in_stream_tb;
     seen_accept <= 1'b0;
     grid_release <= 2'b00;
 
+    // beats against the logic reset
+    if (in_valid && in_ready === 1'b1 && reset !== 1'b0)
+      fail("beat accepted at an edge where the logic is in reset");
+    if (in_valid && in_ready === 1'b1 && port_reset === 1'b1 && reset === 1'b0)
+      entry_accepts = entry_accepts + 1;
+
     // outputs after the previous edge
-    if (previous_reset) begin
-      if (in_ready)
+    if (previous_port_reset) begin
+      if (in_ready === 1'b1)
         fail("in_ready high in reset");
+    end else if (previous_reset) begin
+      if (in_ready !== 1'b1)
+        fail("in_ready low after reset");
     end else begin
       if (dropped !== (model_dropped > 65535 ? 16'hFFFF : model_dropped))
         fail("dropped count");
@@ -150,11 +172,10 @@ module papr_in_stream_tb;
       end
       if (!model_open && model_full[model_fill])
         both_full_cycles = both_full_cycles + 1;
-      if (edges_since_reset == 0 && !in_ready)
-        fail("in_ready low after reset");
     end
+    previous_port_reset <= port_reset !== 1'b0;
 
-    if (reset) begin
+    if (reset !== 1'b0) begin
       if (model_open)
         resets_in_symbol = resets_in_symbol + 1;
       if (model_full == 2'b11)
@@ -171,8 +192,7 @@ module papr_in_stream_tb;
       release_wait = -1;
       previous_reset <= 1'b1;
     end else begin
-      if (!previous_reset)
-        edges_since_reset = edges_since_reset + 1;
+      edges_since_reset = edges_since_reset + 1;
       previous_reset <= 1'b0;
 
       // macro writes, one for each stored beat
@@ -327,9 +347,17 @@ module papr_in_stream_tb;
       applied <= {random32(0), random32(0), random32(0), random32(0), random32(0),
                   random32(0), random32(0), random32(0), random32(0), random32(0)};
 
+    // the source runs on while the pin is low
+    if (seen_accept) begin
+      if (current_last)
+        full_symbols_sent = full_symbols_sent + 1;
+      have_beat = 1'b0;
+      current_valid = 1'b0;
+    end
+
     if (reset_left > 0) begin
       reset_left = reset_left - 1;
-      reset <= 1'b1;
+      reset_n <= 1'b0;
       if (reset_left == 0) begin
         // present a beat in the first cycle after reset
         beat_number = symbol_length;
@@ -343,22 +371,16 @@ module papr_in_stream_tb;
     end else if (reset_request > 0 || (reset_rate > 0 && below(reset_rate) == 0)) begin
       reset_left = 4 + below(5);
       reset_request = 0;
-      reset <= 1'b1;
+      reset_n <= 1'b0;
     end else begin
-      reset <= 1'b0;
-      if (seen_accept) begin
-        if (current_last)
-          full_symbols_sent = full_symbols_sent + 1;
-        have_beat = 1'b0;
-        current_valid = 1'b0;
-      end
-      if (!have_beat) begin
-        next_beat;
-        have_beat = 1'b1;
-      end
-      if (!current_valid)
-        current_valid = below(100) < valid_percent;
+      reset_n <= 1'b1;
     end
+    if (!have_beat) begin
+      next_beat;
+      have_beat = 1'b1;
+    end
+    if (!current_valid)
+      current_valid = below(100) < valid_percent;
     in_valid <= current_valid;
     in_sos <= current_sos;
     in_data <= current_data;
@@ -465,6 +487,7 @@ module papr_in_stream_tb;
     drain;
     $display("in_stream:   %0d resets in a symbol, %0d with both grids full, %0d accepted in the first cycle",
              resets_in_symbol, resets_both_full, accepts_after_reset);
+    $display("in_stream:   %0d accepted at the edge where in_ready falls", entry_accepts);
 
     // dropped count saturation
     $display("in_stream: dropped count saturation");
@@ -482,7 +505,7 @@ module papr_in_stream_tb;
     $display("in_stream: %0d starts, %0d completions, %0d releases, %0d restarts, %0d stray beats",
              starts, completions, releases, restarts, stray_beats);
     if (both_full_cycles == 0 || closing_wait_cycles == 0 || resets_in_symbol == 0 || resets_both_full == 0
-        || accepts_after_reset == 0 || restarts == 0) begin
+        || accepts_after_reset == 0 || entry_accepts == 0 || restarts == 0) begin
       errors = errors + 1;
       $display("ERROR a case was not reached");
     end

@@ -6,7 +6,7 @@ module papr_out_stream_tb;
   reg clk = 1'b0;
   always #0.5 clk = ~clk;
 
-  reg         reset = 1'b1;
+  reg         reset_n = 1'b0;
   reg         out_ready = 1'b0;
   reg  [1:0]  correction_full = 2'b00;
   wire        out_valid;
@@ -17,9 +17,19 @@ module papr_out_stream_tb;
   wire        read_macro;
   wire [6:0]  read_address;
   wire [63:0] read_data;
+  wire        port_reset;
+  wire        reset;
+
+  papr_reset_sync u_reset (
+    .clock      (clk),
+    .reset_n    (reset_n),
+    .port_reset (port_reset),
+    .reset      (reset)
+  );
 
   papr_out_stream dut (
     .clk                (clk),
+    .port_reset         (port_reset),
     .reset              (reset),
     .out_valid          (out_valid),
     .out_ready          (out_ready),
@@ -95,6 +105,7 @@ module papr_out_stream_tb;
   integer    fill_spread = 0;
   reg  [1:0] expect_release = 2'b00;
   reg        previous_reset = 1'b1;
+  reg        previous_port_reset = 1'b1;
 
   // hold rule
   reg        stalled = 1'b0;
@@ -107,13 +118,22 @@ module papr_out_stream_tb;
   integer    beats = 0;
   integer    drops = 0;
   integer    resets_streaming = 0;
+  integer    entry_beats = 0;
   integer    index;
   integer    slot;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
 
+    // beats against the logic reset
+    if (out_valid === 1'b1 && out_ready && reset !== 1'b0)
+      fail("beat taken at an edge where the logic is in reset");
+    if (out_valid === 1'b1 && out_ready && port_reset === 1'b1 && reset === 1'b0)
+      entry_beats = entry_beats + 1;
+
     // outputs after the previous edge
+    if (previous_port_reset && out_valid === 1'b1)
+      fail("out_valid high in port reset");
     if (previous_reset) begin
       if (out_valid || correction_release != 2'b00 || read_enable)
         fail("output active in reset");
@@ -122,7 +142,7 @@ module papr_out_stream_tb;
         fail("release pulse");
       if (read_enable && !correction_full[read_macro])
         fail("read of a macro that is not full");
-      if (stalled && (!out_valid || out_sos !== stalled_sos || out_data !== stalled_data))
+      if (stalled && !previous_port_reset && (!out_valid || out_sos !== stalled_sos || out_data !== stalled_data))
         fail("beat changed while out_ready was low");
       if (sustained != 0 && !out_valid && beats > 0)
         bubbles = bubbles + 1;
@@ -130,8 +150,9 @@ module papr_out_stream_tb;
         drops = drops + 1;
     end
     expect_release = 2'b00;
+    previous_port_reset <= port_reset !== 1'b0;
 
-    if (reset) begin
+    if (reset !== 1'b0) begin
       if (produced != consumed)
         resets_streaming = resets_streaming + 1;
       produced = 0;
@@ -201,12 +222,12 @@ module papr_out_stream_tb;
   always @(negedge clk) begin
     if (reset_left > 0) begin
       reset_left = reset_left - 1;
-      reset <= 1'b1;
+      reset_n <= 1'b0;
     end else if (reset_rate > 0 && below(reset_rate) == 0) begin
-      reset_left = 3 + below(6);
-      reset <= 1'b1;
+      reset_left = 4 + below(5);
+      reset_n <= 1'b0;
     end else begin
-      reset <= 1'b0;
+      reset_n <= 1'b1;
     end
     case (ready_mode)
       0: out_ready <= 1'b1;
@@ -281,13 +302,14 @@ module papr_out_stream_tb;
       wait_cycles(5000);
     end
     reset_rate = 0;
-    $display("out_stream:   %0d resets while streaming", resets_streaming);
+    $display("out_stream:   %0d resets while streaming, %0d beats taken as the ports entered reset", resets_streaming,
+             entry_beats);
 
     // stream after the last reset
     ready_mode = 1;
     wait_cycles(3000);
     $display("out_stream: %0d beats, %0d stalled beats", beats, drops);
-    if (resets_streaming == 0 || drops == 0) begin
+    if (resets_streaming == 0 || drops == 0 || entry_beats == 0) begin
       errors = errors + 1;
       $display("ERROR a case was not reached");
     end

@@ -74,12 +74,14 @@ module papr_wrappers_tb;
 
   // reset synchronizer
   reg  reset_n = 1'b0;
+  wire port_reset;
   wire reset;
 
   papr_reset_sync u_reset (
-    .clock   (clk),
-    .reset_n (reset_n),
-    .reset   (reset)
+    .clock      (clk),
+    .reset_n    (reset_n),
+    .port_reset (port_reset),
+    .reset      (reset)
   );
 
   // reference memories
@@ -100,8 +102,11 @@ module papr_wrappers_tb;
   integer expected_edges = 0;
   reg     stage_one = 1'b0;
   reg     stage_two = 1'b0;
+  reg     stage_three = 1'b0;
   reg     reset_known = 1'b0;
   integer reset_edges = 0;
+  integer entries_checked = 0;
+  integer releases_checked = 0;
 
   always @(posedge gated_clock)
     gated_edges = gated_edges + 1;
@@ -201,7 +206,10 @@ module papr_wrappers_tb;
       if (random32(0) % 6 == 0)
         reset_n = ~reset_n;
     end
-    $display("wrappers:   %0d reset edges checked", reset_edges);
+    $display("wrappers:   %0d reset edges checked, %0d entries and %0d releases timed", reset_edges,
+             entries_checked, releases_checked);
+    if (entries_checked == 0 || releases_checked == 0)
+      fail("no full reset entry or release");
 
     if (errors == 0)
       $display("PASS papr_wrappers");
@@ -210,20 +218,67 @@ module papr_wrappers_tb;
     $finish;
   end
 
-  // two-flop reference
+  // synchronizer reference
   always @(posedge clk) begin
     #0.05;
-    if (reset_known && reset !== stage_two)
-      fail("synchronized reset");
+    if (reset_known && port_reset !== stage_two)
+      fail("port reset");
+    if (reset_known && reset !== stage_three)
+      fail("logic reset");
   end
 
   always @(posedge clk) begin
+    stage_three <= stage_two;
     stage_two <= stage_one;
     stage_one <= ~reset_n;
-    if (stage_two !== stage_one)
+    if (stage_three !== stage_two)
       reset_edges = reset_edges + 1;
-    if (stage_one === 1'b1)
+    if (stage_two === 1'b1)
       reset_known <= 1'b1;
+  end
+
+  // count the edges since the last pin change
+  integer low_run = 0;
+  integer high_run = 0;
+  integer run_before = 0;
+
+  always @(posedge clk) begin
+    if (reset_n === 1'b0) begin
+      if (low_run == 0)
+        run_before = high_run;
+      low_run = low_run + 1;
+      high_run = 0;
+    end else begin
+      if (high_run == 0)
+        run_before = low_run;
+      high_run = high_run + 1;
+      low_run = 0;
+    end
+  end
+
+  // check both outputs against the counts
+  always @(posedge clk) begin
+    #0.05;
+    if (reset_known && run_before >= 3) begin
+      if (low_run == 1 || low_run == 2) begin
+        if (port_reset !== (low_run == 2) || reset !== 1'b0)
+          fail("reset entry earlier than three edges");
+      end
+      if (low_run == 3) begin
+        if (port_reset !== 1'b1 || reset !== 1'b1)
+          fail("reset entry later than three edges");
+        entries_checked = entries_checked + 1;
+      end
+      if (high_run == 1 || high_run == 2) begin
+        if (port_reset !== (high_run == 1) || reset !== 1'b1)
+          fail("reset release earlier than three edges");
+      end
+      if (high_run == 3) begin
+        if (port_reset !== 1'b0 || reset !== 1'b0)
+          fail("reset release later than three edges");
+        releases_checked = releases_checked + 1;
+      end
+    end
   end
 
   // watchdog

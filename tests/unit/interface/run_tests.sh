@@ -4,15 +4,15 @@
 set -uo pipefail
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 here=$root/tests/unit/interface
-out=$root/build/interface/sim
+out=${BUILD_DIR:-$root/build/interface}/sim
 simulator=${1:-verilator}
 seeds=${SEEDS:-"1 2 3"}
 mkdir -p "$out"
 
 declare -A sources=(
-  [papr_cfg_tb]="rtl/papr_cfg.v"
-  [papr_in_stream_tb]="rtl/papr_in_stream.v"
-  [papr_out_stream_tb]="rtl/papr_out_stream.v"
+  [papr_cfg_tb]="rtl/papr_cfg.v rtl/papr_reset_sync.v rtl/papr_clock_gate.v tb/models/ICGx1_ASAP7_75t_L.v"
+  [papr_in_stream_tb]="rtl/papr_in_stream.v rtl/papr_reset_sync.v rtl/papr_clock_gate.v tb/models/ICGx1_ASAP7_75t_L.v"
+  [papr_out_stream_tb]="rtl/papr_out_stream.v rtl/papr_reset_sync.v"
   [papr_wrappers_tb]="rtl/papr_sram_grid.v rtl/papr_sram_spectrum.v rtl/papr_clock_gate.v rtl/papr_reset_sync.v
                       tb/models/fakeram_256x128.v tb/models/fakeram7_128x64.v tb/models/ICGx1_ASAP7_75t_L.v"
 )

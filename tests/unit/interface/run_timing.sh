@@ -5,8 +5,9 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 here=$root/tests/unit/interface
 export RTL_DIR=$root/rtl
-export OUT_DIR=$root/build/interface/timing
-export LIB_DIR=$root/build/interface/lib
+build=${BUILD_DIR:-$root/build/interface}
+export OUT_DIR=$build/timing
+export LIB_DIR=$build/lib
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
 mkdir -p "$OUT_DIR" "$LIB_DIR"
 

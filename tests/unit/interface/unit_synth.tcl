@@ -21,8 +21,9 @@ foreach lib $combinational {
 read_liberty -lib $lib_dir/fakeram_256x128.lib
 read_liberty -lib $lib_dir/fakeram7_128x64.lib
 
-# elaborate and drop the simulation assertions
-read_slang $::env(RTL_DIR)/$unit.v
+# elaborate with the clock gate wrapper and drop the simulation assertions
+set sources [lsort -unique [list $::env(RTL_DIR)/$unit.v $::env(RTL_DIR)/papr_clock_gate.v]]
+read_slang {*}$sources
 hierarchy -check -top $unit
 chformal -remove
 

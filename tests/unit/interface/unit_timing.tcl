@@ -28,7 +28,7 @@ switch $unit {
     set_input_delay 900 -clock clk_cfg [get_ports cfg_*]
     set_output_delay 900 -clock clk_cfg [get_ports cfg_*]
     set_input_delay $register_delay -clock clk_core [get_ports status_*]
-    set_input_delay $register_delay -clock clk_cfg [get_ports reset]
+    set_input_delay $register_delay -clock clk_cfg [get_ports {port_reset reset test_enable}]
     set_output_delay $destination_budget -clock clk_core [get_ports applied*]
     set_load 5 [all_outputs]
   }
@@ -38,7 +38,7 @@ switch $unit {
     set_input_delay 400 -clock clk_core [get_ports in_*]
     set_output_delay 400 -clock clk_core [get_ports in_ready]
     set_input_delay $register_delay -clock clk_cfg [get_ports applied*]
-    set_input_delay $register_delay -clock clk_core [get_ports {reset grid_release*}]
+    set_input_delay $register_delay -clock clk_core [get_ports {port_reset reset test_enable grid_release*}]
     set_output_delay $destination_budget -clock clk_core [get_ports {grid_* write_* dropped*}]
     set_load 5 [all_outputs]
   }
@@ -49,7 +49,7 @@ switch $unit {
     set_output_delay 500 -clock clk_core [get_ports {out_valid out_sos out_data*}]
     # rd_out of the 128x64 macro is 218 ps after its clock, plus the mux
     set_input_delay 300 -clock clk_core [get_ports read_data*]
-    set_input_delay $register_delay -clock clk_core [get_ports {reset correction_full*}]
+    set_input_delay $register_delay -clock clk_core [get_ports {port_reset reset correction_full*}]
     set_output_delay $destination_budget -clock clk_core [get_ports {read_enable read_macro read_address* correction_release*}]
     set_load 5 [all_outputs]
     set_load 10 [get_ports {out_valid out_sos out_data*}]
@@ -58,7 +58,7 @@ switch $unit {
     create_clock -name clk_core -period $core_period [get_ports clock]
     # the pin is asynchronous and meets the first stage only
     set_false_path -from [get_ports reset_n]
-    set_output_delay $destination_budget -clock clk_core [get_ports reset]
+    set_output_delay $destination_budget -clock clk_core [get_ports {port_reset reset}]
     set_load 5 [all_outputs]
   }
   papr_clock_gate {
@@ -90,8 +90,28 @@ if {[llength [get_clocks -quiet clk_cfg]] && [llength [get_clocks -quiet clk_cor
 report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1 > $out_dir/$unit.setup.rpt
 report_checks -path_delay min -group_path_count 3 -digits 1 > $out_dir/$unit.hold.rpt
 
-# slack in ps, the commands return seconds
+# Hold between the two clocks is reported apart and left to the flow's hold
+# repair. A clk_cfg flop switches about 30 ps after its edge at the fast
+# corner, inside the 58 ps margin, so a crossing bit needs a hold buffer
+# there with or without a mux in front of its capture flop.
+set crossing_hold 1e30
+if {[llength [get_clocks -quiet clk_cfg]] && [llength [get_clocks -quiet clk_core]]} {
+  foreach {launch capture} {clk_cfg clk_core clk_core clk_cfg} {
+    foreach path [find_timing_paths -path_delay min -from [get_clocks $launch] -to [get_clocks $capture]] {
+      set crossing_hold [expr min($crossing_hold, [get_property $path slack])]
+    }
+  }
+  report_checks -path_delay min -from [get_clocks clk_cfg] -to [get_clocks clk_core] -digits 1 > $out_dir/$unit.crossing.rpt
+  set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]
+  set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
+}
+
+# slack in ps, the commands return seconds and path properties ps
 set setup [expr [sta::worst_slack_cmd max] * 1e12]
 set hold [expr [sta::worst_slack_cmd min] * 1e12]
 set tns [expr [sta::total_negative_slack_cmd max] * 1e12]
-puts [format "TIMING %s setup_wns %.1f setup_tns %.1f hold_wns %.1f" $unit $setup $tns $hold]
+if {$crossing_hold < 1e29} {
+  puts [format "TIMING %s setup_wns %.1f setup_tns %.1f hold_wns %.1f crossing_hold_wns %.1f" $unit $setup $tns $hold $crossing_hold]
+} else {
+  puts [format "TIMING %s setup_wns %.1f setup_tns %.1f hold_wns %.1f" $unit $setup $tns $hold]
+}

@@ -1,0 +1,154 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started,
+by working concrete cases through it. A second review of the plan added
+cases S1 to S3. Each row below gives the failing case, its severity, the fix
+and the test or run that covers it. Bench runs are the ``+test=`` names of
+``tb/papr_tb.sv``, and model tests are functions of ``model/test_model.py``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With 240 QPSK data tones at 0.5 and 16 reserved tones, the forward
+       output on the reserved bins is a few LSB after the ten halvings, so
+       undoing only the noise shift rounds every correction to zero.
+     - serious
+     - The projection scales the forward output by 2^(10 - s) with
+       saturation, which restores the unscaled noise transform. STEP is an
+       unsigned Q1.15 fraction.
+     - ``test_peak_power_falls``, bench run ``workload``
+   * - R2
+     - After an in-place inverse the sample of time 1 sits at address 512,
+       and a forward transform that expects natural order puts bins 0, 512,
+       256 and 768 into grid word 0.
+     - serious
+     - The inverse is decimation in frequency (natural in, bit-reversed
+       out) and the forward decimation in time (bit-reversed in, natural
+       out). The specification gives every twiddle exponent.
+     - ``test_inverse_transform_against_dft``,
+       ``test_forward_transform_against_dft``, ``test_impulse_at_time_one``,
+       every bench run
+   * - R3
+     - With ``in_valid`` held high, the beat after the one that fills the
+       second input grid is accepted with nowhere to go.
+     - serious
+     - ``in_ready`` counts the beat still in flight behind the boundary
+       register.
+     - ``grids_full``
+   * - R4
+     - The first load reads a correction left by an older symbol, and with
+       ITERATIONS = 0 the block streams stale data. A write of 7 runs 43,000
+       cycles.
+     - serious
+     - C reads as zero throughout the first iteration, ITERATIONS = 0 runs
+       one projection with F forced to zero, and a written value above 4 is
+       stored as 4.
+     - ``iterations``
+   * - R5
+     - A core copy of the staging registers mixes two sets when the second
+       set is written before the symbol starts.
+     - serious
+     - CTRL.apply copies the staging set into an applied set on clk_cfg in
+       one cycle, and the core copies only the applied set.
+     - ``apply_set``
+   * - R6
+     - A core reset returns the core's copy to its reset value while the
+       registers still read the applied value, and a configuration reset
+       never reaches the core.
+     - serious
+     - The applied set lives on clk_cfg and each symbol copies it at its
+       start-of-symbol beat.
+     - ``core_reset``, ``cfg_reset``
+   * - R7
+     - If ``out_ready`` only reaches a boundary flop, a one-cycle drop loses
+       or repeats a beat, and the same holds for ``cfg_bready`` and
+       ``cfg_rready``.
+     - serious
+     - These inputs drive the load enables of their output and skid
+       registers, with 470 ps inside the block for ``out_ready`` and
+       1,070 ps for the AXI inputs.
+     - ``ready_drops``, ``random``, placed timing of the ports
+   * - R8
+     - At power-on every clock gate is closed and gated valid bits keep
+       their power-on value.
+     - serious
+     - Every clock gate's enable is ORed with the synchronized reset of its
+       domain.
+     - sign-off gate-level runs from random and all-ones starts, the
+       four-state reset simulation
+   * - R9
+     - THRESHOLD = 1 shifts the noise by 14 and overflows, and THRESHOLD =
+       0 has no exponent.
+     - minor
+     - s = max(e - 2, 0) with saturation of the shifted noise, and A = 0
+       gives s = 0.
+     - ``test_threshold_limits``, ``threshold``
+   * - R10
+     - With the grid macros flanking a central band, the band runs at 69%
+       while the block is at 56%.
+     - serious
+     - The grid macros stand flush with the west and east edges and the
+       128x64 macros along the north edge, so the rows form one band.
+     - placement density map, ``scripts/check_floorplan.py``
+   * - R11
+     - A quarter-wave table with one value an entry needs four reads a
+       cycle for the two lanes, and a symbol then takes about 41,300
+       cycles.
+     - serious
+     - Each entry holds a cosine and sine pair, with one port for each lane.
+     - ``workload`` (symbol_cycles)
+   * - R12
+     - If results return to their word's own entries, 32 entries are live
+       every cycle and a depth of 24 stalls.
+     - serious
+     - An entry is freed in the cycle of its last read, and each write port
+       writes its own bank, which never holds more than two live samples.
+     - the allocator assertion in ``papr_sequencer``, ``tests/latency/run.sh``
+       at REGFILE_DEPTH 16, 32 and 48
+   * - R13
+     - Feeding the supply along whole M9 straps shows under 1% drop and
+       hides the spreading that the chip grid adds.
+     - serious, fixed in part
+     - The drop is measured with the supply entering at assumed bump
+       positions about 50 um apart for each rail. The 3% is not split with
+       the chip, because this block is the only level closed here.
+     - sign-off ``ir`` with the sources in ``signoff/papr.toml``
+   * - R14
+     - Sign-off's utilization counts the macros, and a 5 um halo keeps the
+       SRAM hold buffers out of reach.
+     - minor
+     - Utilization is standard-cell area over the core less the macro
+       footprints, measured by the project's script, and halos are about
+       1 um.
+     - ``scripts/check_floorplan.py``
+   * - S1
+     - A mask applied while symbol 2 already waits in the other input grid
+       would reach symbol 2 if the copy were taken when processing starts.
+     - serious
+     - The copy is taken at the start-of-symbol beat and kept with its
+       input grid.
+     - ``mask``
+   * - S2
+     - With the 32 tones 8m+1 at 0.99 and A = 120, saturated noise of
+       full-scale magnitude overflows a halved forward butterfly and wraps.
+     - serious
+     - Each noise component saturates at 23,100, so every noise magnitude
+       is below 1.0 and no forward butterfly can overflow. The butterflies
+       also saturate their outputs.
+     - ``test_noise_saturation_keeps_forward_exact``, ``saturation``
+   * - S3
+     - Separate chip branches can bring ``clk_core`` 25 ps after
+       ``clk_cfg``, which breaks hold on the copy of the applied set.
+     - serious
+     - The clock pins may differ by up to 50 ps at chip level, and that
+       skew is added to the setup and hold uncertainty between the two
+       clocks in both directions. Chip integration must hold the pins to it.
+     - ``constraints/papr_common.sdc``, sign-off ``slack``
