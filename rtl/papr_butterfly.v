@@ -84,10 +84,10 @@ module papr_butterfly (
       wire [17:0] term_imag_sine = imag_sine ^ {18{~sine_negative[digit]}};
       wire [17:0] term_real_sine = real_sine ^ {18{sine_negative[digit]}};
       wire [17:0] term_imag_cosine = imag_cosine ^ {18{cosine_negative[digit]}};
-      wire [WIDTH-1:0] row_real_cosine = {~term_real_cosine[17], term_real_cosine[16:0]};
-      wire [WIDTH-1:0] row_imag_sine = {~term_imag_sine[17], term_imag_sine[16:0]};
-      wire [WIDTH-1:0] row_real_sine = {~term_real_sine[17], term_real_sine[16:0]};
-      wire [WIDTH-1:0] row_imag_cosine = {~term_imag_cosine[17], term_imag_cosine[16:0]};
+      wire [WIDTH-1:0] row_real_cosine = {16'd0, ~term_real_cosine[17], term_real_cosine[16:0]};
+      wire [WIDTH-1:0] row_imag_sine = {16'd0, ~term_imag_sine[17], term_imag_sine[16:0]};
+      wire [WIDTH-1:0] row_real_sine = {16'd0, ~term_real_sine[17], term_real_sine[16:0]};
+      wire [WIDTH-1:0] row_imag_cosine = {16'd0, ~term_imag_cosine[17], term_imag_cosine[16:0]};
       assign real_tree[WIDTH*digit +: WIDTH] = row_real_cosine << (2 * digit);
       assign real_tree[WIDTH*(digit+8) +: WIDTH] = row_imag_sine << (2 * digit);
       assign imag_tree[WIDTH*digit +: WIDTH] = row_real_sine << (2 * digit);

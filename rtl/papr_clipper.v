@@ -21,6 +21,10 @@ module papr_clipper (
   genvar lane;
   genvar position;
 
+  // The threshold settings below take up to three edges to settle, and each
+  // is ready before the stage that first reads it, so the clock needs to run
+  // only from the cycle of the first sample after a threshold change.
+
   // Noise shift and limit
   reg [3:0] shift_value;
   integer bit_index;
@@ -29,7 +33,7 @@ module papr_clipper (
     shift_value = 4'd0;
     for (bit_index = 0; bit_index < 12; bit_index = bit_index + 1) begin
       if (threshold[bit_index]) begin
-        shift_value = 12 - bit_index;
+        shift_value = 4'd12 - bit_index[3:0];
       end
     end
     if (threshold[15:12] != 4'd0) begin
@@ -39,11 +43,13 @@ module papr_clipper (
 
   reg [14:0] noise_limit;
   reg [16:0] noise_floor;
+  reg [16:0] noise_below;
 
   always @(posedge clk) begin
     noise_shift <= shift_value;
     noise_limit <= NOISE_LIMIT[14:0] >> noise_shift;
     noise_floor <= 17'd0 - {2'b00, noise_limit};
+    noise_below <= ~{2'b00, noise_limit};
   end
 
   // Booth digits of the threshold
@@ -78,7 +84,7 @@ module papr_clipper (
     for (digit = 0; digit < 9; digit = digit + 1) begin : square_rows
       wire [17:0] magnitude = ({18{threshold_one[digit]}} & {2'b00, threshold}) | ({18{threshold_two[digit]}} & {1'b0, threshold, 1'b0});
       wire [17:0] term = magnitude ^ {18{threshold_negative[digit]}};
-      wire [31:0] row = {~term[17], term[16:0]};
+      wire [31:0] row = {14'd0, ~term[17], term[16:0]};
       assign square_tree[32*digit +: 32] = row << (2 * digit);
     end
     for (digit = 0; digit < 9; digit = digit + 1) begin : square_negative
@@ -140,8 +146,8 @@ module papr_clipper (
         wire [16:0] imag_magnitude = ({17{imag_one[digit]}} & {in_imag[15], in_imag}) | ({17{imag_two[digit]}} & {in_imag, 1'b0});
         wire [16:0] real_term = real_magnitude ^ {17{real_negative[digit]}};
         wire [16:0] imag_term = imag_magnitude ^ {17{imag_negative[digit]}};
-        wire [31:0] real_row = {~real_term[16], real_term[15:0]};
-        wire [31:0] imag_row = {~imag_term[16], imag_term[15:0]};
+        wire [31:0] real_row = {15'd0, ~real_term[16], real_term[15:0]};
+        wire [31:0] imag_row = {15'd0, ~imag_term[16], imag_term[15:0]};
         assign power_tree[32*digit +: 32] = real_row << (2 * digit);
         assign power_tree[32*(digit+8) +: 32] = imag_row << (2 * digit);
         assign power_tree[32*16 + 2*digit +: 2] = {1'b0, real_negative[digit]};
@@ -248,7 +254,7 @@ module papr_clipper (
       for (digit = 0; digit < 9; digit = digit + 1) begin : scale_rows
         wire [17:0] magnitude = ({18{scale_one[digit]}} & {2'b00, scale}) | ({18{scale_two[digit]}} & {1'b0, scale, 1'b0});
         wire [17:0] term = magnitude ^ {18{scale_negative[digit]}};
-        wire [31:0] row = {~term[17], term[16:0]};
+        wire [31:0] row = {14'd0, ~term[17], term[16:0]};
         assign scale_tree[32*digit +: 32] = row << (2 * digit);
       end
 
@@ -282,10 +288,13 @@ module papr_clipper (
         sample5 <= sample4;
       end
 
-      // Scale k = min(65535, A g / 2^h)
+      // Scale k = min(65535, A g / 2^h). The overflow test masks the
+      // product instead of waiting for the shifter.
       wire [31:0] product = product_sum + product_carry;
       wire [31:0] shifted = product >> half_exponent5;
-      wire [15:0] gain_value = (shifted[31:16] != 16'd0) ? 16'hffff : shifted[15:0];
+      wire [15:0] reach = 16'hffff << half_exponent5;
+      wire overflow = |(product[31:16] & reach);
+      wire [15:0] gain_value = shifted[15:0] | {16{overflow}};
 
       // Stage 6: scale
       reg [15:0] gain;
@@ -332,8 +341,8 @@ module papr_clipper (
         wire [17:0] imag_magnitude = ({18{imag6_one[digit]}} & gain_single) | ({18{imag6_two[digit]}} & gain_double);
         wire [17:0] real_term = real_magnitude ^ {18{real6_negative[digit]}};
         wire [17:0] imag_term = imag_magnitude ^ {18{imag6_negative[digit]}};
-        wire [32:0] real_row = {~real_term[17], real_term[16:0]};
-        wire [32:0] imag_row = {~imag_term[17], imag_term[16:0]};
+        wire [32:0] real_row = {15'd0, ~real_term[17], real_term[16:0]};
+        wire [32:0] imag_row = {15'd0, ~imag_term[17], imag_term[16:0]};
         assign real_tree[33*digit +: 33] = real_row << (2 * digit);
         assign imag_tree[33*digit +: 33] = imag_row << (2 * digit);
         assign real_tree[33*8 + 2*digit +: 2] = {1'b0, real6_negative[digit]};
@@ -380,24 +389,33 @@ module papr_clipper (
       end
 
       // Round the clipped sample half to even. The sum was rounded down on
-      // ties, and a tie whose clipped value came out odd is carried up
-      // through the all-propagate low half.
+      // ties, and a tie whose clipped value came out odd is carried up.
+      wire [16:0] real_low = {1'b0, real_sum[15:0]} + {1'b0, real_carry[15:0]};
+      wire [16:0] imag_low = {1'b0, imag_sum[15:0]} + {1'b0, imag_carry[15:0]};
       wire real_tie = &(real_sum[15:0] ^ real_carry[15:0]);
       wire imag_tie = &(imag_sum[15:0] ^ imag_carry[15:0]);
-      wire real_up = real_tie & (real_sum[16] ^ real_carry[16] ^ real_odd);
-      wire imag_up = imag_tie & (imag_sum[16] ^ imag_carry[16] ^ imag_odd);
-      wire [32:0] real_total = real_sum + {real_carry[32:1], real_up};
-      wire [32:0] imag_total = imag_sum + {imag_carry[32:1], imag_up};
-      wire signed [16:0] real_noise = real_total[32:16];
-      wire signed [16:0] imag_noise = imag_total[32:16];
+      wire real_up = real_low[16] | (real_tie & (real_sum[16] ^ real_carry[16] ^ real_odd));
+      wire imag_up = imag_low[16] | (imag_tie & (imag_sum[16] ^ imag_carry[16] ^ imag_odd));
 
-      // Shift and saturate
+      // Add the upper halves without the carry from below, so that the
+      // limit tests need not wait for it
+      wire signed [16:0] real_base = real_sum[32:16] + real_carry[32:16];
+      wire signed [16:0] imag_base = imag_sum[32:16] + imag_carry[32:16];
+      wire [16:0] real_noise = real_base + real_up;
+      wire [16:0] imag_noise = imag_base + imag_up;
+
+      // Saturate at the limit, else shift
       wire signed [16:0] upper_limit = {2'b00, noise_limit};
       wire signed [16:0] lower_limit = noise_floor;
+      wire signed [16:0] below_limit = noise_below;
+      wire real_high = (real_base > upper_limit) | (real_up & (real_base == upper_limit));
+      wire imag_high = (imag_base > upper_limit) | (imag_up & (imag_base == upper_limit));
+      wire real_low_limit = (real_base < lower_limit) & ~(real_up & (real_base == below_limit));
+      wire imag_low_limit = (imag_base < lower_limit) & ~(imag_up & (imag_base == below_limit));
       wire [16:0] real_shifted = real_noise << noise_shift;
       wire [16:0] imag_shifted = imag_noise << noise_shift;
-      wire [15:0] real_limited = (real_noise > upper_limit) ? NOISE_LIMIT : (real_noise < lower_limit) ? 16'd0 - NOISE_LIMIT : real_shifted[15:0];
-      wire [15:0] imag_limited = (imag_noise > upper_limit) ? NOISE_LIMIT : (imag_noise < lower_limit) ? 16'd0 - NOISE_LIMIT : imag_shifted[15:0];
+      wire [15:0] real_limited = real_high ? NOISE_LIMIT : real_low_limit ? 16'd0 - NOISE_LIMIT : real_shifted[15:0];
+      wire [15:0] imag_limited = imag_high ? NOISE_LIMIT : imag_low_limit ? 16'd0 - NOISE_LIMIT : imag_shifted[15:0];
 
       // Stage 8: noise
       reg [31:0] noise_word;

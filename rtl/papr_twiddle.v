@@ -21,7 +21,8 @@ module papr_twiddle (
       wire second = (exponent > 9'd128) & (exponent <= 9'd256);
       wire third = (exponent > 9'd256) & (exponent <= 9'd384);
       wire fourth = exponent > 9'd384;
-      wire [8:0] folded = second ? 9'd256 - exponent : third ? exponent - 9'd256 : fourth ? 9'd512 - exponent : exponent;
+      wire [9:0] wide = {1'b0, exponent};
+      wire [9:0] folded = second ? 10'd256 - wide : third ? wide - 10'd256 : fourth ? 10'd512 - wide : wide;
 
       // Stage 1: table index and fold controls
       reg [7:0] index;

@@ -134,8 +134,27 @@ def clipper_thresholds(generator):
     return thresholds
 
 
-def clipper_sample(generator, threshold):
+def limit_samples(threshold):
+    """Samples whose unshifted noise lies at the saturation limit or next to it."""
+    shift = pm.noise_shift(threshold)
+    if threshold == 0 or shift == 0:
+        return []
+    limit = pm.NOISE_LIMIT >> shift
+    found = []
+    for i in range(max(1, limit + threshold - 64), min(32768, limit + threshold + 64)):
+        p = i * i
+        if p <= threshold * threshold:
+            continue
+        n = pm.rhe(i * pm.clip_scale(p, threshold), 16) - i
+        if abs(n + limit) <= 1:
+            found += [(i, 0), (-i, 0), (0, i), (0, -i)]
+    return found
+
+
+def clipper_sample(generator, threshold, limits):
     choice = generator.random()
+    if limits and choice < 0.1:
+        return generator.choice(limits)
     if choice < 0.25:
         return sample(generator)
     if choice < 0.45:
@@ -164,10 +183,12 @@ def clipper_vectors(generator, cycles):
     saturated = 0
     ties = 0
     equal = 0
+    at_limit = 0
     for threshold in clipper_thresholds(generator):
         shift = pm.noise_shift(threshold)
+        limits = limit_samples(threshold)
         for _ in range(cycles):
-            samples = [clipper_sample(generator, threshold) for _ in range(4)]
+            samples = [clipper_sample(generator, threshold, limits) for _ in range(4)]
             noise = [pm.clip_noise(x, threshold) for x in samples]
             for x, n in zip(samples, noise):
                 p = x[0] * x[0] + x[1] * x[1]
@@ -177,11 +198,13 @@ def clipper_vectors(generator, cycles):
                     k = pm.clip_scale(p, threshold)
                     ties += sum(((v * k) & 0xFFFF) == 0x8000 for v in x)
                     saturated += sum(abs(v) == pm.NOISE_LIMIT for v in n)
+                    limit = pm.NOISE_LIMIT >> shift
+                    at_limit += sum(abs(pm.rhe(v * k, 16) - v) == limit for v in x if v)
             packed_samples = sum(word(x) << (32 * j) for j, x in enumerate(samples))
             packed_noise = sum(word(n) << (32 * j) for j, n in enumerate(noise))
             rows.append([(threshold, 16), (packed_samples, 128), (packed_noise, 128), (shift, 4)])
-    print("vectors: clipper has %d clipped samples, %d with p = A^2, %d rounding ties and %d saturated "
-          "components" % (clipped, equal, ties, saturated))
+    print("vectors: clipper has %d clipped samples, %d with p = A^2, %d rounding ties, %d saturated "
+          "components and %d exactly at the limit" % (clipped, equal, ties, saturated, at_limit))
     return rows
 
 
