@@ -152,3 +152,48 @@ and the test or run that covers it. Bench runs are the ``+test=`` names of
        skew is added to the setup and hold uncertainty between the two
        clocks in both directions. Chip integration must hold the pins to it.
      - ``constraints/papr_common.sdc``, sign-off ``slack``
+
+Changes after trial synthesis
+-----------------------------
+
+Trial synthesis at REGFILE_DEPTH = 32 gave about 104,000 cells against the
+plan's 52,000, with the projector at 20,400 cells and the clipper at
+40,800. The two changes below were worked through the same cases as the
+plan (throughput, pass latency, register file occupancy, macro
+collisions) before they were made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - Four tones a cycle in the projector need eight 16x16 multipliers,
+       while the correction macro limits the projection pass to one tone a
+       cycle.
+     - size
+     - One tone a cycle through one complex multiplier. The projection
+       latency rises from 11 to 15 cycles (limit 18) and a symbol by 16
+       cycles.
+     - ``tests/latency/run.sh``, every bench run
+   * - A2
+     - Five multiplies a sample at four samples a cycle make the clipper
+       about 40,000 cells.
+     - size
+     - Two samples a cycle. The clip pass takes 525 cycles instead of 269,
+       so a symbol takes 25,545 cycles against 26,000, with 1.75% margin
+       left. The clip latency rises from 13 to 14 cycles (limit 18).
+     - ``workload`` (symbol_cycles), ``tests/latency/run.sh``
+   * - A3
+     - The ready and valid output flops were reset by the same synchronized
+       reset as the logic, so they fell one edge late and a transfer could
+       be accepted at the edge where the logic entered reset.
+     - serious
+     - The synchronizer's output resets the port flops and a copy one flop
+       later resets the logic, at entry and at release.
+     - unit benches in ``tests/unit/interface/``, ``core_reset``,
+       ``cfg_reset``

@@ -275,7 +275,7 @@ c + 1. A register file write in cycle c is stored at the end of c.
    * - ``papr_butterfly``, each lane
      - a, b in t, W in t + 1
      - a', b' in t + 4
-   * - ``papr_clipper``, four samples
+   * - ``papr_clipper``, two samples
      - x in t
      - noise in t + 8
    * - ``papr_projector``, projection
@@ -289,7 +289,10 @@ The lanes split each product into partial products and a final sum, in two
 stages, and round and saturate in two more. The projection pass is bound by
 the correction macro, which moves one tone a cycle, so the projector takes
 the four tones of a group one a cycle through one complex multiplier and
-presents the four results together.
+presents the four results together. The clipper takes two samples a cycle,
+which doubles the clip pass to 512 cycles and keeps a symbol within its
+26,000 cycles, because five multiplies a sample at four samples a cycle
+would make the clipper alone about 40,000 cells.
 
 Butterfly pass of span 4 and above
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -362,7 +365,8 @@ The pass takes 265 cycles.
 Clip pass
 ~~~~~~~~~
 
-Words 0 to 255 in turn, one a cycle. Cycles count from w.
+The clipper takes two samples a cycle, so the pass takes words 0 to 255 in
+turn, one every two cycles. Cycles count from 2w.
 
 .. list-table::
    :header-rows: 1
@@ -374,17 +378,21 @@ Words 0 to 255 in turn, one a cycle. Cycles count from w.
    * - 1
      - word written, sample j by port j
    * - 2
-     - samples read on ports 0 to 3
-   * - 3 to 11
-     - clipper
+     - samples 0 and 1 read on ports 0 and 1
+   * - 3
+     - samples 2 and 3 read on ports 0 and 1
+   * - 3 to 12
+     - clipper, samples 0 and 1 entering in cycle 3 and 2 and 3 in cycle 4
    * - 11
-     - noise of sample j by port 4 + j
+     - noise of samples 0 and 1 by ports 4 and 5
    * - 12
-     - noise read on ports 4 to 7
+     - noise of samples 2 and 3 by ports 6 and 7
    * - 13
+     - noise read on ports 4 to 7
+   * - 14
      - write address w
 
-The pass takes 269 cycles.
+The pass takes 525 cycles.
 
 Load pass
 ~~~~~~~~~
@@ -475,9 +483,9 @@ before.
      - 12
      - 265
    * - Clip
-     - 13
+     - 14
      - 18
-     - 269
+     - 525
    * - Projection (grid word to correction word 2q + 1)
      - 15
      - 18
@@ -489,16 +497,16 @@ before.
    * - One iteration
      -
      -
-     - 6,130
+     - 6,386
    * - Four iterations
      -
      -
-     - 24,520
+     - 25,544
 
 A symbol starts processing when its input grid is full and a correction
 macro is free, and the sequencer needs one cycle to start it. The
 steady-state time between the first output beats of consecutive symbols is
-therefore 24,521 cycles at ITERATIONS = 4, against the limit of
+therefore 25,545 cycles at ITERATIONS = 4, against the limit of
 26,000 and a symbol period near 35 us. Input arrival and output streaming
 overlap the next symbol.
 

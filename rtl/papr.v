@@ -1,7 +1,7 @@
 // Vasteras-PAPR top level
 
 module papr #(
-  parameter REGFILE_DEPTH = 32
+  parameter REGFILE_DEPTH = 16
 ) (
   input  wire        clk_core,
   input  wire        clk_cfg,
@@ -328,13 +328,13 @@ module papr #(
   );
 
   // Clipper
-  wire [127:0] noise;
+  wire [63:0]  noise;
   wire [3:0]   noise_shift;
 
   papr_clipper u_clipper (
     .clk         (clipper_clock),
     .threshold   (symbol_config[15:0]),
-    .samples     ({operand3, operand2, operand1, operand0}),
+    .samples     ({operand1, operand0}),
     .noise       (noise),
     .noise_shift (noise_shift)
   );
@@ -452,7 +452,7 @@ module papr #(
   wire [31:0] grid0_sample [0:3];
   wire [31:0] grid1_sample [0:3];
   wire [31:0] sum_sample [0:1];
-  wire [31:0] noise_sample [0:3];
+  wire [31:0] noise_sample [0:1];
   wire [31:0] result_sample [0:3];
 
   genvar sample;
@@ -460,13 +460,14 @@ module papr #(
     for (sample = 0; sample < 4; sample = sample + 1) begin : samples
       assign grid0_sample[sample] = grid0_data[32*sample +: 32];
       assign grid1_sample[sample] = grid1_data[32*sample +: 32];
-      assign noise_sample[sample] = noise[32*sample +: 32];
       assign result_sample[sample] = result[32*sample +: 32];
     end
   endgenerate
 
   assign sum_sample[0] = sum[31:0];
   assign sum_sample[1] = sum[63:32];
+  assign noise_sample[0] = noise[31:0];
+  assign noise_sample[1] = noise[63:32];
 
   generate
     for (sample = 0; sample < 4; sample = sample + 1) begin : word_ports
@@ -478,7 +479,8 @@ module papr #(
     end
   endgenerate
 
-  // Register file write data, ports 4 to 7
+  // Register file write data, ports 4 to 7. The clipper's two samples go to
+  // ports 4 and 5 in one cycle and to ports 6 and 7 in the next.
   assign write_data[4*32 +: 32] = ({32{result_source[0]}} & lane0_upper)
                                 | ({32{result_source[1]}} & lane0_upper)
                                 | ({32{result_source[2]}} & lane0_lower)
@@ -492,12 +494,12 @@ module papr #(
   assign write_data[6*32 +: 32] = ({32{result_source[0]}} & lane1_upper)
                                 | ({32{result_source[1]}} & lane0_lower)
                                 | ({32{result_source[2]}} & lane0_upper)
-                                | ({32{result_source[3]}} & noise_sample[2])
+                                | ({32{result_source[3]}} & noise_sample[0])
                                 | ({32{result_source[4]}} & result_sample[2]);
   assign write_data[7*32 +: 32] = ({32{result_source[0]}} & lane1_lower)
                                 | ({32{result_source[1]}} & lane1_lower)
                                 | ({32{result_source[2]}} & lane1_upper)
-                                | ({32{result_source[3]}} & noise_sample[3])
+                                | ({32{result_source[3]}} & noise_sample[1])
                                 | ({32{result_source[4]}} & result_sample[3]);
 
 endmodule

@@ -1,10 +1,10 @@
-// Clipper, four samples a cycle
+// Clipper, two samples a cycle
 
 module papr_clipper (
   input  wire         clk,
   input  wire [15:0]  threshold,
-  input  wire [127:0] samples,
-  output wire [127:0] noise,
+  input  wire [63:0]  samples,
+  output wire [63:0]  noise,
   output reg  [3:0]   noise_shift
 );
 
@@ -113,7 +113,7 @@ module papr_clipper (
 
   // Sample lanes
   generate
-    for (lane = 0; lane < 4; lane = lane + 1) begin : sample_lane
+    for (lane = 0; lane < 2; lane = lane + 1) begin : sample_lane
       wire [15:0] in_real = samples[32*lane +: 16];
       wire [15:0] in_imag = samples[32*lane+16 +: 16];
 

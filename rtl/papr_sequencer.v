@@ -68,14 +68,17 @@ module papr_sequencer #(
   reg          zero_spectrum;
   reg          grid_select;
   reg          issuing;
+  reg          pause;
   reg  [7:0]   slot;
   reg  [13:0]  token_valid;
   reg  [111:0] token_slot;
 
   assign correction_macro = process_grid;
 
-  // Slot pipeline, stage d holds the slot whose relative cycle d comes next
-  wire [14:0]  stage_valid = {token_valid, issuing};
+  // Slot pipeline, stage d holds the slot whose relative cycle d comes next.
+  // The clip pass issues a slot every other cycle.
+  wire         issue = issuing & ~pause;
+  wire [14:0]  stage_valid = {token_valid, issue};
   wire [119:0] stage_bits = {token_slot, slot};
   wire [7:0]   stage_slot [0:14];
 
@@ -102,7 +105,7 @@ module papr_sequencer #(
   wire load_end        = is_load & stage_valid[5] & (&stage_slot[5]);
   wire wide_end        = wide & stage_valid[11] & (&stage_slot[11]);
   wire narrow_end      = narrow & stage_valid[9] & (&stage_slot[9]);
-  wire clip_end        = is_clip & stage_valid[13] & (&stage_slot[13]);
+  wire clip_end        = is_clip & stage_valid[14] & (&stage_slot[14]);
   wire project_end     = is_project & stage_valid[12] & (&stage_slot[12]);
   wire pass_end        = load_end | wide_end | narrow_end | clip_end | project_end;
   wire symbol_end      = project_end & last_iteration;
@@ -163,9 +166,9 @@ module papr_sequencer #(
   wire       grid_read = stage_valid[0] & (is_butterfly | is_clip | (grid_project & (read_slot[1:0] == 2'd0)));
   wire [7:0] grid_read_address = wide ? pair_address(read_slot, level) : is_project ? {read_slot[7], read_slot[7], read_slot[7:2]} : read_slot;
 
-  wire       grid_write = (is_load & stage_valid[5]) | (wide & stage_valid[11]) | (narrow & stage_valid[9]) | (is_clip & stage_valid[13]);
+  wire       grid_write = (is_load & stage_valid[5]) | (wide & stage_valid[11]) | (narrow & stage_valid[9]) | (is_clip & stage_valid[14]);
   wire       grid_write_target = ~is_load & ~grid_select;
-  wire [7:0] grid_write_address = is_load ? load_address(stage_slot[5]) : is_clip ? stage_slot[13] : wide ? pair_address(stage_slot[11], level) : stage_slot[9];
+  wire [7:0] grid_write_address = is_load ? load_address(stage_slot[5]) : is_clip ? stage_slot[14] : wide ? pair_address(stage_slot[11], level) : stage_slot[9];
 
   // Input and correction macro accesses
   wire       input_read = stage_valid[0] & ((is_load & ~read_slot[7]) | (is_project & last_iteration & ~read_slot[1]));
@@ -186,20 +189,25 @@ module papr_sequencer #(
   wire       lanes_straight = narrow & stage_valid[7];
   wire       lanes_paired = wide & stage_valid[8] & ~stage_slot[8][0];
   wire       lanes_crossed = wide & stage_valid[8] & stage_slot[8][0];
-  wire       noise_write = is_clip & stage_valid[11];
+  wire       noise_first = is_clip & stage_valid[11];
+  wire       noise_second = is_clip & stage_valid[12];
+  wire       noise_write = noise_first | noise_second;
   wire       result_write = is_project & stage_valid[10] & (stage_slot[10][1:0] == 2'd0);
-  wire       high_write = lanes_straight | lanes_paired | lanes_crossed | noise_write | result_write;
+  wire       high_write = lanes_straight | lanes_paired | lanes_crossed | result_write;
 
-  wire [7:0] bank_want = {{4{high_write}}, {2{word_write | sums_high}}, {2{word_write | sums_low}}};
+  wire [7:0] bank_want = {{2{high_write | noise_second}}, {2{high_write | noise_first}}, {2{word_write | sums_high}}, {2{word_write | sums_low}}};
 
   // Register file reads, ports 0 to 3
-  wire low_read_direct = stage_valid[2] & (span1 | is_clip | (grid_project & (stage_slot[2][1:0] == 2'd0)));
+  wire low_read_direct = stage_valid[2] & (span1 | (grid_project & (stage_slot[2][1:0] == 2'd0)));
   wire low_read_span2 = stage_valid[2] & span2;
   wire low_read_first = stage_valid[3] & wide & ~stage_slot[3][0];
   wire low_read_second = stage_valid[3] & wide & stage_slot[3][0];
+  wire clip_read_first = stage_valid[2] & is_clip;
+  wire clip_read_second = stage_valid[3] & is_clip;
 
   // Register file reads, ports 4 to 7
-  wire high_read_direct = (stage_valid[8] & span1) | (stage_valid[12] & is_clip);
+  wire high_read_direct = stage_valid[8] & span1;
+  wire high_read_noise = stage_valid[13] & is_clip;
   wire high_read_span2 = stage_valid[8] & span2;
   wire high_read_first = stage_valid[10] & wide & ~stage_slot[10][0];
   wire high_read_second = stage_valid[10] & wide & stage_slot[10][0];
@@ -240,12 +248,14 @@ module papr_sequencer #(
   reg [8*DEPTH-1:0] read_select_next;
 
   always @(*) begin
-    read_select_next[0*DEPTH +: DEPTH] = ({DEPTH{low_read_direct | low_read_span2}} & entry_age1[0])
+    read_select_next[0*DEPTH +: DEPTH] = ({DEPTH{low_read_direct | low_read_span2 | clip_read_first}} & entry_age1[0])
                                        | ({DEPTH{low_read_first}} & entry_age2[0])
+                                       | ({DEPTH{clip_read_second}} & entry_age2[2])
                                        | ({DEPTH{low_read_second}} & entry_age3[2]);
-    read_select_next[1*DEPTH +: DEPTH] = ({DEPTH{low_read_direct}} & entry_age1[1])
+    read_select_next[1*DEPTH +: DEPTH] = ({DEPTH{low_read_direct | clip_read_first}} & entry_age1[1])
                                        | ({DEPTH{low_read_span2 | low_read_first}} & entry_age1[2])
-                                       | ({DEPTH{low_read_second}} & entry_age2[0]);
+                                       | ({DEPTH{low_read_second}} & entry_age2[0])
+                                       | ({DEPTH{clip_read_second}} & entry_age2[3]);
     read_select_next[2*DEPTH +: DEPTH] = ({DEPTH{low_read_direct}} & entry_age1[2])
                                        | ({DEPTH{low_read_span2}} & entry_age1[1])
                                        | ({DEPTH{low_read_first}} & entry_age2[1])
@@ -253,23 +263,23 @@ module papr_sequencer #(
     read_select_next[3*DEPTH +: DEPTH] = ({DEPTH{low_read_direct | low_read_span2 | low_read_first}} & entry_age1[3])
                                        | ({DEPTH{low_read_second}} & entry_age2[1]);
     read_select_next[4*DEPTH +: DEPTH] = ({DEPTH{high_read_direct | high_read_span2}} & entry_age1[4])
-                                       | ({DEPTH{high_read_first}} & entry_age2[4])
+                                       | ({DEPTH{high_read_first | high_read_noise}} & entry_age2[4])
                                        | ({DEPTH{high_read_tones_low}} & entry_age3[4])
                                        | ({DEPTH{high_read_second}} & entry_age3[6])
                                        | ({DEPTH{high_read_tones_high}} & entry6_age4)
                                        | ({DEPTH{high_read_sums}} & entry_age2[0]);
     read_select_next[5*DEPTH +: DEPTH] = ({DEPTH{high_read_direct}} & entry_age1[5])
                                        | ({DEPTH{high_read_span2}} & entry_age1[6])
-                                       | ({DEPTH{high_read_first}} & entry_age2[5])
+                                       | ({DEPTH{high_read_first | high_read_noise}} & entry_age2[5])
                                        | ({DEPTH{high_read_tones_low}} & entry_age3[5])
                                        | ({DEPTH{high_read_second}} & entry_age3[7])
                                        | ({DEPTH{high_read_tones_high}} & entry7_age4)
                                        | ({DEPTH{high_read_sums}} & entry_age2[1]);
-    read_select_next[6*DEPTH +: DEPTH] = ({DEPTH{high_read_direct | high_read_first}} & entry_age1[6])
+    read_select_next[6*DEPTH +: DEPTH] = ({DEPTH{high_read_direct | high_read_first | high_read_noise}} & entry_age1[6])
                                        | ({DEPTH{high_read_span2}} & entry_age1[5])
                                        | ({DEPTH{high_read_second}} & entry_age2[4])
                                        | ({DEPTH{high_read_sums}} & entry_age1[2]);
-    read_select_next[7*DEPTH +: DEPTH] = ({DEPTH{high_read_direct | high_read_span2 | high_read_first}} & entry_age1[7])
+    read_select_next[7*DEPTH +: DEPTH] = ({DEPTH{high_read_direct | high_read_span2 | high_read_first | high_read_noise}} & entry_age1[7])
                                        | ({DEPTH{high_read_second}} & entry_age2[5])
                                        | ({DEPTH{high_read_sums}} & entry_age1[3]);
   end
@@ -323,18 +333,20 @@ module papr_sequencer #(
       zero_spectrum <= 1'b0;
       grid_select <= 1'b0;
       issuing <= 1'b0;
+      pause <= 1'b0;
       slot <= 8'd0;
       token_valid <= 14'd0;
       token_slot <= 112'd0;
     end else begin
       finishing <= symbol_end;
-      token_valid <= {token_valid[12:0], issuing};
+      token_valid <= {token_valid[12:0], issue};
       token_slot <= {token_slot[103:0], slot};
+      pause <= is_clip & issue;
 
-      if (issuing) begin
+      if (issue) begin
         slot <= slot + 8'd1;
       end
-      if (issuing & (&slot)) begin
+      if (issue & (&slot)) begin
         issuing <= 1'b0;
       end
 

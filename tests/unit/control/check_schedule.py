@@ -4,14 +4,14 @@
 import argparse
 import sys
 
-PASS_LENGTH = {"load": 261, "wide": 267, "narrow": 265, "clip": 269, "project": 268}
+PASS_LENGTH = {"load": 261, "wide": 267, "narrow": 265, "clip": 525, "project": 268}
 
 WORD_SOURCES = ["g0.{k}", "g0.{x}", "g1.{k}", "g1.{x}", "sum.{h}"]
 RESULT_SOURCES = [
     ["l0a", "l0b", "l1a", "l1b"],
     ["l0a", "l1a", "l0b", "l1b"],
     ["l0b", "l1b", "l0a", "l1a"],
-    ["n0", "n1", "n2", "n3"],
+    ["n0", "n1", "n0", "n1"],
     ["p0", "p1", "p2", "p3"],
 ]
 
@@ -135,13 +135,15 @@ def build_pass(schedule, base, spec, source, target, mask, tag_prefix):
 
     if kind == "clip":
         for w in range(256):
-            add(w, ("sram", f"grid{source}"), ("r", w))
+            t = 2 * w
+            add(t, ("sram", f"grid{source}"), ("r", w))
             for j in range(4):
-                add(w + 1, ("write", j), ((tag_prefix, "W", w, j), f"g{source}.{j}"))
-                add(w + 2, ("read", j), (tag_prefix, "W", w, j))
-                add(w + 11, ("write", 4 + j), ((tag_prefix, "N", w, j), f"n{j}"))
-                add(w + 12, ("read", 4 + j), (tag_prefix, "N", w, j))
-            add(w + 13, ("sram", f"grid{target}"), ("w", w))
+                half = j // 2
+                add(t + 1, ("write", j), ((tag_prefix, "W", w, j), f"g{source}.{j}"))
+                add(t + 2 + half, ("read", j % 2), (tag_prefix, "W", w, j))
+                add(t + 11 + half, ("write", 4 + j), ((tag_prefix, "N", w, j), f"n{j % 2}"))
+                add(t + 13, ("read", 4 + j), (tag_prefix, "N", w, j))
+            add(t + 14, ("sram", f"grid{target}"), ("w", w))
         return PASS_LENGTH["clip"]
 
     if kind == "project":

@@ -4,19 +4,19 @@
 
 module papr_clipper_tb;
 
-  localparam COUNT = 3000;
+  localparam COUNT = 6000;
   localparam LATENCY = 8;
   localparam GAP = 12;
   localparam CYCLES = COUNT + 64 * GAP + LATENCY + 2;
 
-  reg [275:0] vectors [0:COUNT-1];
+  reg [147:0] vectors [0:COUNT-1];
   integer applied [0:CYCLES-1];
   reg [1023:0] path;
 
   reg clk = 1'b0;
   reg [15:0] threshold = 16'hffff;
-  reg [127:0] samples = 128'd0;
-  wire [127:0] noise;
+  reg [63:0] samples = 64'd0;
+  wire [63:0] noise;
   wire [3:0] noise_shift;
 
   papr_clipper dut (
@@ -34,7 +34,7 @@ module papr_clipper_tb;
   integer lane;
   integer checked;
   integer errors;
-  reg [275:0] vector;
+  reg [147:0] vector;
 
   initial begin
     if (!$value$plusargs("vectors=%s", path)) begin
@@ -49,7 +49,7 @@ module papr_clipper_tb;
     end
     cycle = GAP;
     for (index = 0; index < COUNT; index = index + 1) begin
-      if (index > 0 && vectors[index][275:260] != vectors[index-1][275:260]) begin
+      if (index > 0 && vectors[index][147:132] != vectors[index-1][147:132]) begin
         cycle = cycle + GAP;
       end
       applied[cycle] = index;
@@ -59,38 +59,38 @@ module papr_clipper_tb;
     checked = 0;
     errors = 0;
     index = 0;
-    $display("clipper: %0d vectors of four samples from %0s", COUNT, path);
+    $display("clipper: %0d vectors of two samples from %0s", COUNT, path);
     for (cycle = 0; cycle < CYCLES; cycle = cycle + 1) begin
       @(posedge clk);
       #0.1;
 
       // Move to the next threshold once the last samples are out
-      if (index < COUNT && cycle >= LATENCY && applied[cycle-LATENCY] == index - 1 && vectors[index][275:260] != threshold) begin
-        threshold = vectors[index][275:260];
+      if (index < COUNT && cycle >= LATENCY && applied[cycle-LATENCY] == index - 1 && vectors[index][147:132] != threshold) begin
+        threshold = vectors[index][147:132];
       end
       if (cycle == 0) begin
-        threshold = vectors[0][275:260];
+        threshold = vectors[0][147:132];
       end
 
-      // Drive four samples
+      // Drive two samples
       if (applied[cycle] >= 0) begin
         vector = vectors[applied[cycle]];
-        samples = vector[259:132];
+        samples = vector[131:68];
         index = applied[cycle] + 1;
       end else begin
-        samples = {4{cycle[15:0], ~cycle[15:0]}};
+        samples = {2{cycle[15:0], ~cycle[15:0]}};
       end
 
       // Check the noise eight cycles later
       if (cycle >= LATENCY && applied[cycle-LATENCY] >= 0) begin
         vector = vectors[applied[cycle-LATENCY]];
-        if (noise !== vector[131:4] || noise_shift !== vector[3:0]) begin
+        if (noise !== vector[67:4] || noise_shift !== vector[3:0]) begin
           errors = errors + 1;
           if (errors <= 10) begin
             $display("clipper: vector %0d threshold %0d: shift %0d, expected %0d", applied[cycle-LATENCY],
-                     vector[275:260], noise_shift, vector[3:0]);
-            for (lane = 0; lane < 4; lane = lane + 1) begin
-              $display("clipper:   sample %h noise %h, expected %h", vector[132+32*lane +: 32],
+                     vector[147:132], noise_shift, vector[3:0]);
+            for (lane = 0; lane < 2; lane = lane + 1) begin
+              $display("clipper:   sample %h noise %h, expected %h", vector[68+32*lane +: 32],
                        noise[32*lane +: 32], vector[4+32*lane +: 32]);
             end
           end

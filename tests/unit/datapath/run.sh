@@ -34,6 +34,7 @@ for simulator in $simulators; do
       iverilog -g2012 -Irtl -o "$out/sim/$unit.vvp" "$here/$bench.v" ${sources[$unit]} > "$log" 2>&1 \
         && vvp -n "$out/sim/$unit.vvp" 2>&1 | tee -a "$log" | grep --line-buffered -E "$progress" | sed -u 's/^/  /'
     else
+      mkdir -p "$out/verilator/$unit"
       verilator --binary --timing -j 4 -Wno-fatal -Wno-WIDTH -Wno-UNUSED -Irtl --top-module "$bench" \
         -Mdir "$out/verilator/$unit" "$here/$bench.v" ${sources[$unit]} > "$log" 2>&1 \
         && "$out/verilator/$unit/V$bench" 2>&1 | tee -a "$log" | grep --line-buffered -E "$progress" | sed -u 's/^/  /'

@@ -200,9 +200,11 @@ def clipper_vectors(generator, cycles):
                     saturated += sum(abs(v) == pm.NOISE_LIMIT for v in n)
                     limit = pm.NOISE_LIMIT >> shift
                     at_limit += sum(abs(pm.rhe(v * k, 16) - v) == limit for v in x if v)
-            packed_samples = sum(word(x) << (32 * j) for j, x in enumerate(samples))
-            packed_noise = sum(word(n) << (32 * j) for j, n in enumerate(noise))
-            rows.append([(threshold, 16), (packed_samples, 128), (packed_noise, 128), (shift, 4)])
+            # Split the draw into two vectors of two samples
+            for half in (0, 2):
+                packed_samples = word(samples[half]) | word(samples[half + 1]) << 32
+                packed_noise = word(noise[half]) | word(noise[half + 1]) << 32
+                rows.append([(threshold, 16), (packed_samples, 64), (packed_noise, 64), (shift, 4)])
     print("vectors: clipper has %d clipped samples, %d with p = A^2, %d rounding ties, %d saturated "
           "components and %d exactly at the limit" % (clipped, equal, ties, saturated, at_limit))
     return rows
