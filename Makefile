@@ -1,0 +1,151 @@
+# Vasteras-PAPR build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+DESIGN ?= papr
+REGFILE_DEPTH ?= 16
+THREADS ?= 8
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+BUILD ?= build/$(DESIGN)
+FLOW_BLOCK ?= flow/$(DESIGN)
+
+RTL_FILES ?= $(shell python3 flow/lib/rtl_files.py files)
+RTL_INCLUDE ?= $(shell python3 flow/lib/rtl_files.py inc)
+SDC_FUNC ?= constraints/$(DESIGN)_func.sdc
+SDC_SHIFT ?= constraints/$(DESIGN)_shift.sdc
+SDC_ALL ?= $(wildcard constraints/*.sdc)
+
+MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+
+export PLATFORM_DIR BUILD FLOW_BLOCK THREADS REGFILE_DEPTH RTL_FILES RTL_INCLUDE SDC_FUNC
+
+LOGS = $(BUILD)/logs
+STAMPS = $(BUILD)/stamps
+OPENROAD = openroad -no_init -exit
+LIB = flow/lib/common.tcl $(FLOW_BLOCK)/setup.tcl
+
+.PHONY: all synth floorplan pdn gplace place checks ci clean FORCE
+all: place
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_1_floorplan.odb
+pdn: $(BUILD)/2_2_pdn.odb
+gplace: $(BUILD)/3_1_gplace.odb
+place: $(BUILD)/reports/place.png $(BUILD)/reports/checks_3_3_dplace.ok
+ci: $(BUILD)/reports/checks_3_1_gplace.ok
+
+# Stamp a stage's inputs by content
+# A stamp is rewritten only when the hash of the stage's files and settings changes, so a stage
+# reruns on a changed input and never on a newer date alone.
+define stamp
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
+endef
+
+# Run one stage with its log
+define run
+	@mkdir -p $(LOGS)
+	@echo "$(1): started, log in $(LOGS)/$(1).log"
+	@start=$$(date +%s); if ! $(2) > $(LOGS)/$(1).log 2>&1; then \
+		tail -n 20 $(LOGS)/$(1).log; echo "$(1): FAILED"; exit 1; fi; \
+	grep -h -e "^FLOW" -e "worst setup slack" -e "^size_core" -e "^scan_flops" -e "utilization " \
+		-e "SLVT share" -e "Checks passed" $(LOGS)/$(1).log || true; \
+	echo "$(1): done in $$(( $$(date +%s) - start )) s"
+endef
+
+# Synthesis
+SYNTH_IN = flow/synth.tcl flow/lib/abc_delay.script flow/lib/scan_flops.py $(LIB) $(RTL_FILES) \
+	$(foreach dir,$(RTL_INCLUDE),$(wildcard $(dir)/*.vh))
+$(STAMPS)/synth: $(SYNTH_IN) FORCE
+	$(call stamp,$(SYNTH_IN),depth=$(REGFILE_DEPTH) top=$(DESIGN))
+
+$(BUILD)/1_synth.v: $(STAMPS)/synth
+	$(call run,1_synth,yosys -c flow/synth.tcl)
+	@cat $(BUILD)/reports/synth_cells.txt
+
+# Outline from the synthesized area
+SIZE_IN = flow/lib/size_core.py $(FLOW_BLOCK)/setup.tcl $(BUILD)/1_synth.v $(MACRO_LEFS)
+$(STAMPS)/size: $(SIZE_IN) FORCE
+	$(call stamp,$(SIZE_IN))
+
+$(BUILD)/2_0_size.tcl: $(STAMPS)/size
+	python3 flow/lib/size_core.py --stat $(BUILD)/1_synth.json --lef $(MACRO_LEFS) \
+		--settings $(FLOW_BLOCK)/setup.tcl --out $@
+
+# Floorplan
+FLOORPLAN_IN = flow/lib/floorplan.tcl $(FLOW_BLOCK)/floorplan.tcl $(LIB) $(SDC_ALL) \
+	$(BUILD)/1_synth.v $(BUILD)/2_0_size.tcl
+$(STAMPS)/floorplan: $(FLOORPLAN_IN) FORCE
+	$(call stamp,$(FLOORPLAN_IN),threads=$(THREADS))
+
+$(BUILD)/2_1_floorplan.odb: $(STAMPS)/floorplan
+	$(call run,2_1_floorplan,$(OPENROAD) flow/lib/floorplan.tcl)
+
+# Power grid
+PDN_IN = flow/lib/pdn.tcl $(FLOW_BLOCK)/pdn.tcl $(LIB) $(SDC_ALL) $(BUILD)/2_1_floorplan.odb
+$(STAMPS)/pdn: $(PDN_IN) FORCE
+	$(call stamp,$(PDN_IN),threads=$(THREADS))
+
+$(BUILD)/2_2_pdn.odb: $(STAMPS)/pdn
+	$(call run,2_2_pdn,$(OPENROAD) flow/lib/pdn.tcl)
+
+# Global placement
+GPLACE_IN = flow/lib/gplace.tcl $(LIB) $(SDC_ALL) $(BUILD)/2_2_pdn.odb
+$(STAMPS)/gplace: $(GPLACE_IN) FORCE
+	$(call stamp,$(GPLACE_IN),threads=$(THREADS))
+
+$(BUILD)/3_1_gplace.odb: $(STAMPS)/gplace
+	$(call run,3_1_gplace,$(OPENROAD) flow/lib/gplace.tcl)
+
+# Repair
+REPAIR_IN = flow/lib/repair.tcl $(LIB) $(SDC_ALL) $(BUILD)/3_1_gplace.odb
+$(STAMPS)/repair: $(REPAIR_IN) FORCE
+	$(call stamp,$(REPAIR_IN),threads=$(THREADS))
+
+$(BUILD)/3_2_repair.odb: $(STAMPS)/repair
+	$(call run,3_2_repair,$(OPENROAD) flow/lib/repair.tcl)
+
+# Detailed placement
+DPLACE_IN = flow/lib/dplace.tcl $(LIB) $(SDC_ALL) $(BUILD)/3_2_repair.odb
+$(STAMPS)/dplace: $(DPLACE_IN) FORCE
+	$(call stamp,$(DPLACE_IN),threads=$(THREADS))
+
+$(BUILD)/3_3_dplace.odb: $(STAMPS)/dplace
+	$(call run,3_3_dplace,$(OPENROAD) flow/lib/dplace.tcl)
+
+# Report and picture
+REPORT_IN = flow/lib/report.tcl flow/lib/picture.py $(LIB) $(SDC_ALL) $(BUILD)/3_3_dplace.odb
+$(STAMPS)/report: $(REPORT_IN) FORCE
+	$(call stamp,$(REPORT_IN),threads=$(THREADS))
+
+$(BUILD)/reports/place.png: $(STAMPS)/report
+	$(call run,3_4_report,$(OPENROAD) flow/lib/report.tcl)
+	@cat $(BUILD)/reports/place.txt
+
+# Checks for CI, in both modes
+# The layout checks run with the functional constraints, and legal cell placement only once the
+# cells are detail placed.
+CHECKS_IN = flow/lib/checks.tcl $(LIB) $(SDC_ALL)
+.PRECIOUS: $(STAMPS)/checks_%
+$(STAMPS)/checks_%: $(BUILD)/%.odb $(CHECKS_IN) FORCE
+	$(call stamp,$(BUILD)/$*.odb $(CHECKS_IN),threads=$(THREADS))
+
+$(BUILD)/reports/checks_%.ok: $(STAMPS)/checks_%
+	$(call run,checks_$*_func,CHECK_STAGE=$* CHECK_MODE=func CHECK_SDC=$(SDC_FUNC) CHECK_LAYOUT=1 \
+		CHECK_LEGAL=$(if $(filter 3_1_%,$*),0,1) $(OPENROAD) flow/lib/checks.tcl)
+	$(call run,checks_$*_shift,CHECK_STAGE=$* CHECK_MODE=shift CHECK_SDC=$(SDC_SHIFT) CHECK_LAYOUT=0 \
+		CHECK_LEGAL=0 $(OPENROAD) flow/lib/checks.tcl)
+	@touch $@
+
+checks: $(BUILD)/reports/checks_3_3_dplace.ok
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

@@ -1,0 +1,131 @@
+# Vasteras-PAPR floorplan
+
+# Create die, core and rows from the synthesized area
+initialize_floorplan -die_area $die_area -core_area $core_area -site asap7sc7p5t
+source [file join $platform_dir openRoad make_tracks.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+lassign $core_area core_llx core_lly core_urx core_ury
+
+# Find and place macros, each on the M4 track grid
+proc find_macro {prefix} {
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match $prefix.* [$inst getName]]} {
+            return $inst
+        }
+    }
+    flow_fail "no macro under $prefix"
+}
+
+proc on_track {value} {
+    return [expr {floor($value / 0.048 + 1e-6) * 0.048}]
+}
+
+proc macro_width {inst} {
+    return [expr {[[$inst getMaster] getWidth] / double($::dbu)}]
+}
+
+proc macro_height {inst} {
+    return [expr {[[$inst getMaster] getHeight] / double($::dbu)}]
+}
+
+proc put_macro {inst x y orientation} {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+    $inst setPlacementStatus FIRM
+    puts [format "Placed %-18s %-16s at %8.3f %8.3f %s" [$inst getName] [[$inst getMaster] getName] $x $y $orientation]
+}
+
+set grid0 [find_macro u_grid0]
+set grid1 [find_macro u_grid1]
+set input0 [find_macro u_input0]
+set input1 [find_macro u_input1]
+set corr0 [find_macro u_corr0]
+set corr1 [find_macro u_corr1]
+
+# Place grid macros flush with the south core corners, pin edges facing inward
+put_macro $grid0 $core_llx $core_lly MY
+put_macro $grid1 [on_track [expr {$core_urx - [macro_width $grid1]}]] $core_lly R0
+
+# Place the 128x64 macros along the north edge in facing pairs
+# Each pair faces across its stream buffer, and the two pairs stand back to back. The channel
+# beside a grid macro carries that macro's top pins. Where the north macros reach down beside the
+# grid macros, the channel is narrower than a tapped row and gets no rows.
+set spectrum_width [macro_width $input0]
+set north_y [on_track [expr {$core_ury - [macro_height $input0]}]]
+set grid_channel 6.0
+set buffer_gap 20.0
+set row_space [expr {$row_min_width + 2 * $macro_halo}]
+set span [expr {$core_urx - $core_llx - [macro_width $grid0] - [macro_width $grid1] - 2 * $grid_channel}]
+set middle_gap [expr {$span - 4 * $spectrum_width - 2 * $buffer_gap}]
+if {$middle_gap < $row_space} {
+    set middle_gap [expr {2 * $macro_halo}]
+    set buffer_gap [expr {($span - 4 * $spectrum_width - $middle_gap) / 2}]
+}
+if {$buffer_gap < $row_space} {
+    flow_fail [format "stream buffer gap of %.2f um is narrower than a tapped row" $buffer_gap]
+}
+puts [format "North macros: buffer gaps %.2f um, middle gap %.2f um" $buffer_gap $middle_gap]
+set x [expr {$core_llx + [macro_width $grid0] + $grid_channel}]
+put_macro $input0 [on_track $x] $north_y MY
+set x [expr {$x + $spectrum_width + $buffer_gap}]
+put_macro $input1 [on_track $x] $north_y R0
+set x [expr {$x + $spectrum_width + $middle_gap}]
+put_macro $corr0 [on_track $x] $north_y MY
+set x [expr {$x + $spectrum_width + $buffer_gap}]
+put_macro $corr1 [on_track $x] $north_y R0
+
+# Fence the register file in a zone of lower density
+# The read ports fan over a thousand flops into both lanes and the write-back word, so the cells
+# get a zone of their own in the middle of the band, where the lanes meet. The zone holds them at
+# regfile_density on average, and no other cell may enter it.
+set regfile_insts {}
+set regfile_area 0.0
+foreach inst [$block getInsts] {
+    if {[string match $regfile_pattern [$inst getName]]} {
+        lappend regfile_insts $inst
+        set master [$inst getMaster]
+        set regfile_area [expr {$regfile_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+}
+set zone_height [expr {sqrt($regfile_area / $regfile_density / $regfile_zone_aspect)}]
+set zone_width [expr {$regfile_zone_aspect * $zone_height}]
+set zone_x [expr {($core_llx + $core_urx) / 2}]
+set zone_y [expr {($core_lly + $north_y) / 2}]
+set region [odb::dbRegion_create $block regfile_zone]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region \
+    [expr {round(($zone_x - $zone_width / 2) * $dbu)}] [expr {round(($zone_y - $zone_height / 2) * $dbu)}] \
+    [expr {round(($zone_x + $zone_width / 2) * $dbu)}] [expr {round(($zone_y + $zone_height / 2) * $dbu)}]
+set group [odb::dbGroup_create $region regfile]
+foreach inst $regfile_insts {
+    $group addInst $inst
+}
+puts [format "Register file zone %.1f x %.1f um at %.1f %.1f for %d cells of %.0f um2" \
+    $zone_width $zone_height $zone_x $zone_y [llength $regfile_insts] $regfile_area]
+
+# Cut rows under halos and insert taps
+# Row segments narrower than 14 um are removed, since they would get no tap within reach.
+tapcell \
+    -distance $tap_distance \
+    -tapcell_master $tap_master \
+    -endcap_master $tap_master \
+    -halo_width_x $macro_halo \
+    -halo_width_y $macro_halo \
+    -row_min_width $row_min_width
+
+# Place pins by interface
+# Each stream enters in the strip above its grid macro, the bus and clocks on the north edge over
+# the middle of the core, and scan on the south edge between the grid macros.
+set strip_bottom [expr {$core_lly + [macro_height $grid0] + $macro_halo}]
+set strip_top $core_ury
+set middle [expr {[lindex $die_area 2] / 2}]
+set_io_pin_constraint -pin_names [get_ports in_*] -region left:$strip_bottom-$strip_top
+set_io_pin_constraint -pin_names [get_ports out_*] -region right:$strip_bottom-$strip_top
+set_io_pin_constraint -pin_names [get_ports {clk_core clk_cfg rst_core_n rst_cfg_n}] \
+    -region top:[expr {$middle - 4}]-[expr {$middle + 4}]
+set_io_pin_constraint -pin_names [get_ports cfg_*] \
+    -region top:[expr {$middle - 30}]-[expr {$middle + 30}]
+set_io_pin_constraint -pin_names [get_ports scan_*] \
+    -region bottom:[expr {$core_llx + [macro_width $grid0] + 10}]-[expr {$core_urx - [macro_width $grid1] - 10}]
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks

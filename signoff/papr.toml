@@ -1,0 +1,66 @@
+# Vasteras-PAPR sign-off configuration
+include = "signoff/papr.limits.toml"
+design = "design.json"
+patience = 4
+related_clocks = [["clk_core", "clk_cfg"]]
+
+[files]
+synth = "build/papr/1_synth.v"
+odb = "build/papr/6_final.odb"
+gds = "build/papr/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/papr_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/papr_shift.sdc"]
+
+# Tester budget for the functional ports while the chains shift
+[[timing.port]]
+name = ["in_*", "out_*", "cfg_*"]
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+# Chain ends in functional mode, where scan flops still check SI
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "synthesis"
+reason = "synthesis swaps every flop for its scan twin and placement stitches the chains, while the RTL ties scan_out low and leaves scan_in unread; scan_en low is functional operation"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_cfg_n"]
+modes = ["func"]
+reason = "each reset pin enters its own domain through a two-flop synchronizer, and every flop behind it resets synchronously"
+
+# Floorplan check against a moved grid macro
+[[fault]]
+name = "moved_grid_macro"
+build = "openroad -python -exit -no_splash -no_init tests/faults/move_macro.py build/papr/3_1_gplace.odb build/papr/3_1_gplace.odb"
+command = "scripts/check_floorplan.py --floorplan build/papr/2_1_floorplan.odb --placed build/papr/3_1_gplace.odb"
+says = "FAIL macros/u_grid1/place"
+needs = ["build/papr/2_1_floorplan.odb", "build/papr/3_1_gplace.odb"]
+
+# Supply entry at assumed chip bumps, about 50 um apart for each rail
+# Written by scripts/power_sources.py from the power grid database, which puts each site on an M9 strap of its rail.
+[power]
+sources.VDD = [["M9", 10.76, 23.735], ["M9", 58.76, 23.735], ["M9", 106.76, 23.735], ["M9", 10.76, 73.735], ["M9", 58.76, 73.735], ["M9", 106.76, 73.735]]
+sources.VSS = [["M9", 32.16, 23.735], ["M9", 80.16, 23.735], ["M9", 128.16, 23.735], ["M9", 32.16, 73.735], ["M9", 80.16, 73.735], ["M9", 128.16, 73.735]]
