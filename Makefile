@@ -29,7 +29,7 @@ STAMPS = $(BUILD)/stamps
 OPENROAD = openroad -no_init -exit
 LIB = flow/lib/common.tcl $(FLOW_BLOCK)/setup.tcl
 
-.PHONY: all synth floorplan pdn gplace place checks ci clean FORCE
+.PHONY: all synth floorplan pdn gplace place checks ci test clean FORCE
 all: place
 
 synth: $(BUILD)/1_synth.v
@@ -144,6 +144,10 @@ $(BUILD)/reports/checks_%.ok: $(STAMPS)/checks_%
 	@touch $@
 
 checks: $(BUILD)/reports/checks_3_3_dplace.ok
+
+# Project test suite, as CI runs it
+test:
+	bash tests/run_all.sh
 
 clean:
 	rm -rf $(BUILD)

@@ -62,5 +62,5 @@ needs = ["build/papr/2_1_floorplan.odb", "build/papr/3_1_gplace.odb"]
 # Supply entry at assumed chip bumps, about 50 um apart for each rail
 # Written by scripts/power_sources.py from the power grid database, which puts each site on an M9 strap of its rail.
 [power]
-sources.VDD = [["M9", 10.76, 23.735], ["M9", 58.76, 23.735], ["M9", 106.76, 23.735], ["M9", 10.76, 73.735], ["M9", 58.76, 73.735], ["M9", 106.76, 73.735]]
-sources.VSS = [["M9", 32.16, 23.735], ["M9", 80.16, 23.735], ["M9", 128.16, 23.735], ["M9", 32.16, 73.735], ["M9", 80.16, 73.735], ["M9", 128.16, 73.735]]
+sources.VDD = [["M9", 34.76, 6.025], ["M9", 82.76, 6.025], ["M9", 130.76, 6.025], ["M9", 34.76, 56.025], ["M9", 82.76, 56.025], ["M9", 130.76, 56.025], ["M9", 34.76, 106.025], ["M9", 82.76, 106.025], ["M9", 130.76, 106.025]]
+sources.VSS = [["M9", 56.16, 6.025], ["M9", 104.16, 6.025], ["M9", 152.16, 6.025], ["M9", 56.16, 56.025], ["M9", 104.16, 56.025], ["M9", 152.16, 56.025], ["M9", 56.16, 106.025], ["M9", 104.16, 106.025], ["M9", 152.16, 106.025]]

@@ -1,0 +1,51 @@
+Runs
+====
+
+Each row is one run of the flow on the committed RTL of its commit. Slack
+is the worst clk_core setup slack at the SS corner with 5% derates, the
+SDC's uncertainty, scan flops and clock gates, and ideal clocks before the
+tree. Area is the standard-cell area with taps, and utilization is the
+project's own figure (cells and taps over the core less the macros).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - Cells
+     - Die (um)
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Utilization
+   * - r01
+     - e724b99, depth 32
+     - placement
+     - 104,177
+     - 216.00 x 135.00
+     - +64.4
+     - 0
+     - not run
+     - not run
+     - not run
+     - 13,022
+     - 55.6%
+   * - r02
+     - e8041fb, depth 16
+     - placement
+     - 63,329
+     - 179.28 x 112.05
+     - +57.2
+     - 0
+     - not run
+     - not run
+     - not run
+     - 8,128
+     - 55.7%
+
+Records: ``r01_trial.rst`` and ``r02_depth16.rst``. The placement picture
+of r02 is ``r02_place.png``.
