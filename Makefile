@@ -29,7 +29,7 @@ STAMPS = $(BUILD)/stamps
 OPENROAD = openroad -no_init -exit
 LIB = flow/lib/common.tcl $(FLOW_BLOCK)/setup.tcl
 
-.PHONY: all synth floorplan pdn gplace place checks ci test clean FORCE
+.PHONY: all synth floorplan pdn gplace place scan checks ci test clean FORCE
 all: place
 
 synth: $(BUILD)/1_synth.v
@@ -55,7 +55,7 @@ define run
 	@start=$$(date +%s); if ! $(2) > $(LOGS)/$(1).log 2>&1; then \
 		tail -n 20 $(LOGS)/$(1).log; echo "$(1): FAILED"; exit 1; fi; \
 	grep -h -e "^FLOW" -e "worst setup slack" -e "^size_core" -e "^scan_flops" -e "utilization " \
-		-e "SLVT share" -e "Checks passed" $(LOGS)/$(1).log || true; \
+		-e "SLVT share" -e "Checks passed" -e "^scan_chains" $(LOGS)/$(1).log || true; \
 	echo "$(1): done in $$(( $$(date +%s) - start )) s"
 endef
 
@@ -142,6 +142,18 @@ $(BUILD)/reports/checks_%.ok: $(STAMPS)/checks_%
 	$(call run,checks_$*_shift,CHECK_STAGE=$* CHECK_MODE=shift CHECK_SDC=$(SDC_SHIFT) CHECK_LAYOUT=0 \
 		CHECK_LEGAL=0 $(OPENROAD) flow/lib/checks.tcl)
 	@touch $@
+
+# Scan stitching
+SCAN_IN = flow/lib/scan_stitch.tcl $(FLOW_BLOCK)/scan.tcl $(LIB) $(SDC_ALL) $(BUILD)/3_3_dplace.odb
+$(STAMPS)/scan: $(SCAN_IN) FORCE
+	$(call stamp,$(SCAN_IN),threads=$(THREADS))
+
+$(BUILD)/3_5_scan.odb: $(STAMPS)/scan
+	$(call run,3_5_scan,$(OPENROAD) flow/lib/scan_stitch.tcl)
+	@cat $(BUILD)/reports/scan_chains.rpt
+
+scan: $(BUILD)/3_5_scan.odb $(BUILD)/reports/checks_3_5_scan.ok
+	bash tests/scan/run.sh $(BUILD)/3_5_scan.odb
 
 checks: $(BUILD)/reports/checks_3_3_dplace.ok
 

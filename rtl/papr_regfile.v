@@ -27,12 +27,16 @@ module papr_regfile #(
   integer check_port;
 
   // Merge the write ports per entry
+  // An entry takes the data of its own bank's port unless another port selects it, so the banked
+  // schedule leaves no merge logic in front of the entry, whose clock gate alone decides the write.
   always @(*) begin
-    entry_next = {32*DEPTH{1'b0}};
     entry_written = {DEPTH{1'b0}};
     for (write_entry = 0; write_entry < DEPTH; write_entry = write_entry + 1) begin
+      entry_next[32*write_entry +: 32] = write_data[32*(write_entry % 8) +: 32];
       for (write_port = 0; write_port < 8; write_port = write_port + 1) begin
-        entry_next[32*write_entry +: 32] = entry_next[32*write_entry +: 32] | ({32{write_select[write_port*DEPTH + write_entry]}} & write_data[32*write_port +: 32]);
+        if (write_select[write_port*DEPTH + write_entry]) begin
+          entry_next[32*write_entry +: 32] = write_data[32*write_port +: 32];
+        end
         entry_written[write_entry] = entry_written[write_entry] | write_select[write_port*DEPTH + write_entry];
       end
     end

@@ -61,12 +61,37 @@ proc behind_open_gate {object} {
     return [expr {[sta::pin_sim_logic_value [get_pins -of_objects $gate -filter "name == SE"]] eq "1"}]
 }
 
+# Find whether a pin's data comes straight from a flop behind a clock gate held open by the mode
+proc launched_behind_open_gate {object} {
+    set pin [get_pins -quiet $object]
+    if {$pin ne ""} {
+        set net [get_nets -quiet -of_objects $pin]
+    } else {
+        set net [get_nets -quiet $object]
+    }
+    for {set level 0} {$level < 16 && $net ne ""} {incr level} {
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {$driver eq ""} {
+            return 0
+        }
+        set cell [get_cells -of_objects $driver]
+        if {[string match SDFH* [get_property $cell ref_name]]} {
+            return [behind_open_gate [get_pins -of_objects $cell -filter "name == CLK"]]
+        }
+        if {![regexp {^(BUF|HB)} [get_property $cell ref_name]]} {
+            return 0
+        }
+        set net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "name == A"]]
+    }
+    return 0
+}
+
 puts "Checking timing setup of mode $mode"
 foreach error [sta::check_timing_cmd 1 1 1 1 1 1 1] {
     set open {}
     set gated 0
     foreach object [lrange $error 1 end] {
-        if {[behind_open_gate $object]} {
+        if {[behind_open_gate $object] || [launched_behind_open_gate $object]} {
             incr gated
         } elseif {[bounded $object]} {
             puts "Bounded by set_max_delay: $object"
@@ -177,9 +202,11 @@ if {$::env(CHECK_LAYOUT)} {
     if {$loose} {
         fail "$loose supply pins are not on VDD or VSS"
     }
+    # Cells off their rows before legalization leave their rails out of the grid check.
+    set grid_args [expr {$::env(CHECK_LEGAL) ? {} : {-floorplanning}}]
     foreach net {VDD VSS} {
         puts "Checking supply $net"
-        if {[catch {check_power_grid -net $net -error_file [file join $report_dir checks_$stage\_$net.rpt]} message]} {
+        if {[catch {check_power_grid -net $net {*}$grid_args -error_file [file join $report_dir checks_$stage\_$net.rpt]} message]} {
             fail "supply $net: $message"
         }
     }

@@ -8,7 +8,7 @@ read_verilog [file join $build_dir 1_synth.v]
 link_design $design
 flow_read_sdc
 
-# Size, macros, rows, taps and pins
+# Size the die, then place macros, rows, taps and pins
 source [file join $build_dir 2_0_size.tcl]
 source [file join $::env(FLOW_BLOCK) floorplan.tcl]
 

@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] common.tcl]
 flow_load 3_3_dplace
 estimate_parasitics -placement
 
-# Worst setup slack of clk_core at the slow corner
+# Measure slack, area, flavours and cell counts at the slow corner
 set core_slack [get_property [find_timing_paths -path_group clk_core -sort_by_slack -group_path_count 1] slack]
 set timing [flow_report_timing "Placement"]
 set area [flow_utilization]
