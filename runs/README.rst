@@ -46,6 +46,19 @@ project's own figure (cells and taps over the core less the macros).
      - not run
      - 8,128
      - 55.7%
+   * - r03
+     - 7fcef94, depth 16
+     - scan stitched
+     - 62,279
+     - 178.85 x 111.78
+     - +64.2
+     - 0
+     - -7.5 ps, ideal clocks
+     - not run
+     - not run
+     - 8,039
+     - 55.4%
 
-Records: ``r01_trial.rst`` and ``r02_depth16.rst``. The placement picture
-of r02 is ``r02_place.png``.
+Records: ``r01_trial.rst``, ``r02_depth16.rst`` and ``r03_scan.rst``. The
+placement picture of r03 is ``r03_place.png`` and its chains are listed in
+``r03_scan_chains.rpt``.

@@ -56,9 +56,12 @@ step latency bash tests/latency/run.sh
 # Flow through placement, with its constraint, macro and supply checks
 step flow make place
 
-# Constraints and taps on the placed database
+# Scan chains by placement, and a shift through every chain
+step scan make scan
+
+# Constraints and taps on the placed and stitched database
 step signoff_early verdict build/ci/signoff_early \
-  signoff run signoff/papr.toml --early build/papr/3_3_dplace.odb --out build/signoff/ci-early
+  signoff run signoff/papr.toml --early build/papr/3_5_scan.odb --out build/signoff/ci-early
 
 # Floorplan and scan targets, and the check's own failing case
 step floorplan bash tests/test_check_floorplan.sh

@@ -8,15 +8,15 @@ transmit IFFT. It is a flat hard macro on ASAP7 at 1.0 GHz (clk_core, SS)
 with six SRAM macros and a 16-entry, eight-port register file built from
 standard cells.
 
-![Placement of run r02](runs/r02_place.png)
+![Placement of run r03](runs/r03_place.png)
 
-The picture shows run r02 after placement: the two time-grid SRAMs on the
+The picture shows run r03 after placement: the two time-grid SRAMs on the
 west and east edges, the input and correction SRAMs along the north edge,
 and the register file cluster (red) in the middle of the band.
 
 ## Targets
 
-Figures come from commit e8041fb (RTL) and the flow of commit dde44e1.
+Figures come from commit 7fcef94 (RTL and flow).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -26,13 +26,14 @@ Figures come from commit e8041fb (RTL) and the flow of commit dde44e1.
 | Butterfly pass latency | 12 | 11 (12 from word A to word B') | `tests/latency/run.sh` |
 | Clip pass latency | 18 | 14 | `tests/latency/run.sh` |
 | Projection pass latency | 18 | 15 | `tests/latency/run.sh` |
-| clk_core setup at SS after placement | -50 ps (5% of the period) | +57.2 ps, TNS 0 | r02 |
+| clk_core setup at SS after placement | -50 ps (5% of the period) | +70.1 ps, TNS 0 (+64.2 ps with the chains stitched) | r03 |
 | clk_core and clk_cfg after the clock tree and routing, setup SS and hold FF | 0 | not run | |
 | Register file ports, setup SS and hold FF | 0 | not run | |
-| Outline | 1.6:1 | 179.28 x 112.05 um (1.600) | r02 |
-| Standard-cell utilization (core less macros) | 56% | 55.7% | r02 |
-| Placed standard cells | about 50,000 | 63,329 (miss) | r02 |
-| SLVT share | 35% of cells | 0% | r02 |
+| Outline | 1.6:1 | 178.85 x 111.78 um (1.600) | r03 |
+| Standard-cell utilization (core less macros) | 56% | 55.9% at the floorplan, 55.4% placed | r03 |
+| Placed standard cells | about 50,000 | 62,279 (miss) | r03 |
+| SLVT share | 35% of cells | 0% | r03 |
+| Scan chains | 8, one clock each, clk_cfg on chain 7 | 8 chains of 738 to 752 flops, shift test passes | r03, `tests/scan/run.sh` |
 | Constraints, taps and exceptions before routing | pass | pass in func and shift | `signoff run --early`, r02 |
 | Mutants caught | 26 of 30, 14 of 20 | see the CI log | `signoff run --only mutants` |
 | Signal layers M1 to M7, supply M8 and M9 | as stated | set in the flow, routing not run | |
@@ -40,10 +41,10 @@ Figures come from commit e8041fb (RTL) and the flow of commit dde44e1.
 
 ## Status
 
-The full-size design is placed at its final clock with timing met, and the
-RTL passes every bench run bit for bit. Everything after placement is open:
-scan stitching, the clock trees, routing, GDS, the hand-off views and the
-full sign-off. The block is therefore not signed off. The design is 27%
+The full-size design is placed at its final clock with timing met, its
+scan chains are stitched, and the RTL passes every bench run bit for bit.
+Everything after that is open: the clock trees, routing, GDS, the hand-off
+views and the full sign-off. The block is therefore not signed off. The design is 27%
 over the cell goal, because the clipper and the two butterfly lanes must
 run at the rates that a 26,000-cycle symbol needs (see `runs/r01_trial.rst`).
 Open items stand in `signoff/pending`.
