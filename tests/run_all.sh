@@ -1,8 +1,5 @@
 #!/usr/bin/env bash
 # Project test suite
-#
-# Each step runs in turn and is counted; the last line gives the totals, and the script fails if
-# any step failed or could not run.
 set -u
 cd "$(dirname "$0")/.."
 

@@ -1,8 +1,5 @@
 #!/usr/bin/env bash
 # Pass latencies and register file depth
-#
-# Builds the latency bench at REGFILE_DEPTH 16, 32 and 48, measures each pass kind's latency at
-# the SRAM pins, and compares symbol_cycles with the sign-off bench's workload run.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
