@@ -3,8 +3,8 @@
 module papr_tb;
 
   localparam BEATS = 128;
-  localparam MAX_SYMBOLS = 8;
-  localparam MAX_SETS = 8;
+  localparam MAX_SYMBOLS = 16;
+  localparam MAX_SETS = 16;
   localparam SET_WORDS = 12;
   localparam QUEUE = 16;
 
@@ -1010,6 +1010,12 @@ module papr_tb;
     w_delay = 0;
     check_order(old_value, 32'h3333, data);
 
+    // Writes that store nothing, each read back at the edge where it takes effect
+    check_forwarded(8'h00, 32'h0000_fffe, 4'hf, 32'h0, "CTRL");
+    check_forwarded(8'h04, 32'hffff_ffff, 4'hf, {expected_dropped[15:0], 16'h0}, "STATUS");
+    check_forwarded(8'h18, 32'hffff_ffff, 4'hf, 32'h0, "unmapped 0x18");
+    check_forwarded(8'h14, 32'h0000_ff00, 4'b0010, register_view(8'h14), "ITERATIONS with byte 0 masked");
+
     // A start-of-symbol three cycles after the apply handshake keeps the old set.
     write_set(2);
     check_plan = 0;
@@ -1032,6 +1038,36 @@ module papr_tb;
     end
     note($sformatf("read at edge %0d against write at edge %0d returns the %s value", read_edge, write_edge,
                    expected_new ? "new" : "old"));
+  endtask
+
+  // Start the read one clk_cfg edge after the write handshakes, so that it is captured at the write's edge.
+  // The slave's ready outputs toggle while idle, so a read with cfg_rready low for one cycle shifts the
+  // read channel by one edge before the next attempt.
+  task automatic check_forwarded(input [7:0] address, input [31:0] value, input [3:0] strobe,
+                                 input [31:0] expected, input string what);
+    reg [31:0] data;
+    integer attempt;
+    for (attempt = 0; attempt < 4 && !(attempt > 0 && read_edge == write_edge + 2); attempt = attempt + 1) begin
+      if (attempt > 0) begin
+        r_drop = 0;
+        axi_read(address, data);
+        r_drop = -1;
+      end
+      write_edge = 0;
+      fork
+        axi_write(address, value, strobe);
+        begin
+          while (write_edge == 0 || core_edges < write_edge) cfg_step;
+          axi_read(address, data);
+        end
+      join
+      if (data !== expected) begin
+        fail($sformatf("%s read at edge %0d against a write of %08x (strobes %b) at edge %0d: got %08x, expected %08x",
+                       what, read_edge, value, strobe, write_edge, data, expected));
+      end
+    end
+    if (read_edge != write_edge + 2) fail("bench sequence error: no read captured at the edge of the write");
+    note($sformatf("%s read at the edge of a write of %08x returns %08x", what, value, data));
   endtask
 
   // Apply with its later handshake at edge E and a start-of-symbol accepted at edge E + offset
@@ -1109,7 +1145,7 @@ module papr_tb;
         test_ready_drops();
       end
       "threshold", "saturation": begin
-        cycle_limit = 40000;
+        cycle_limit = 100000;
         configure(symbol_set[0]);
         run_sequence(GAPS_NONE, APPLY_AFTER_LAST);
         finish_checks(symbol_count);

@@ -101,6 +101,159 @@ def comb_symbol(rng, magnitude):
     return [(max(-32768, min(32767, i)), max(-32768, min(32767, q))) for i, q in tones]
 
 
+def word_zero_symbol(samples, rng=None, impulses=0, amplitude=0):
+    """Tones whose inverse transform puts samples[j] exactly at grid position j, for j = 0 to 3.
+
+    Grid positions 0 to 3 hold times 0, 512, 256 and 768. The band is 256 contiguous bins, so
+    the kernel of a time impulse is zero at every fourth time from it, and the rotations by
+    quarter turns keep every tone an integer. Optional impulses at other multiples of four
+    fill the rest of the grid without moving the four samples.
+    """
+    quarters = (0, 2, 1, 3)
+    tones = [[0.0, 0.0] for _ in range(papr_model.TONES)]
+    for _ in range(impulses):
+        time_index = 4 * rng.randrange(1, 64) + 256 * rng.randrange(4)
+        phase = rng.uniform(0, 2 * math.pi)
+        for tone in range(papr_model.TONES):
+            angle = phase - 2 * math.pi * papr_model.bin_of_tone(tone) * time_index / papr_model.GRID_POINTS
+            tones[tone][0] += amplitude * math.cos(angle)
+            tones[tone][1] += amplitude * math.sin(angle)
+
+    result = []
+    for tone in range(papr_model.TONES):
+        i = int(round(tones[tone][0]))
+        q = int(round(tones[tone][1]))
+        for position, (real, imag) in enumerate(samples):
+            a, b = 4 * real, 4 * imag
+            for _ in range(papr_model.bin_of_tone(tone) * quarters[position] % 4):
+                a, b = b, -a
+            i += a
+            q += b
+        if not (-32768 <= i <= 32767 and -32768 <= q <= 32767):
+            raise SystemExit("word-zero symbol saturates tone %d" % tone)
+        result.append((i, q))
+    return result
+
+
+def ladder_samples(threshold):
+    """Word-zero samples whose kernels give unsaturated clip noise over six octaves of power above A^2."""
+    def scaled(real, imag):
+        return (int(round(real * threshold)), int(round(imag * threshold)))
+    return [scaled(6.6, 6.6), scaled(-6.2, -6.2), scaled(4.9, 0.9), scaled(-2.5, 4.35)]
+
+
+# Clip pass coverage
+
+# Leading-one positions that a clipped sample can reach on each lane. The grid magnitude is at
+# most 256 x 46,341 / 1,024, so p <= 2^27, and only time 0 (lane 0) reaches it, with every tone
+# at -1 - 1j. Lane 0 takes the even grid positions and lane 1 the odd ones.
+REACHABLE_LEADING = (range(1, 28), range(1, 27))
+
+# Powers with the leading one at bit 22 and the next one at bit 16. The detector must see bit 22
+# to reject bit 16 as a second leading one.
+SPARSE_POWER = (0x410800, 0x420000)
+
+# Where value * k falls against the ties of rhe(value * k, 16), and the way a fault that moves
+# the product by a few LSB would change the rounded value
+ROUNDING_CASES = {"below a tie": 1, "even tie": 1, "odd tie": -1, "above a tie": -1}
+
+
+def rounding_case(value, scale):
+    product = value * scale
+    remainder = product & 0xFFFF
+    if 0x7FFD <= remainder <= 0x7FFF:
+        return "below a tie"
+    if 0x8001 <= remainder <= 0x8003:
+        return "above a tie"
+    if remainder == 0x8000:
+        return "odd tie" if (product >> 16) & 1 else "even tie"
+    return None
+
+
+def output_with_noise_step(tones, config, iteration, position, component, step):
+    """Model output with one clip noise component moved by step LSB before the shift."""
+    shift = papr_model.noise_shift(config.threshold)
+    limit = papr_model.NOISE_LIMIT
+    correction = [(0, 0)] * papr_model.TONES
+    for index in range(config.iterations):
+        final = index == config.iterations - 1
+        grid = papr_model.inverse_transform(papr_model.load_grid(tones, correction))
+        noise = [list(papr_model.clip_noise(sample, config.threshold)) for sample in grid]
+        if index == iteration:
+            moved = noise[position][component] + (step << shift)
+            noise[position][component] = papr_model.clamp(moved, -limit, limit)
+        spectrum = papr_model.forward_transform([tuple(value) for value in noise])
+        correction = [papr_model.project(spectrum[papr_model.bin_of_tone(tone)], correction[tone], tones[tone],
+                                         config.reserved(tone), shift, config.step, config.spill_cap, final)
+                      for tone in range(papr_model.TONES)]
+    return correction
+
+
+def clip_coverage(symbols, all_sets):
+    """Collect, per lane, what the clip passes of these symbols show in the model.
+
+    A rounding case counts only where a one-LSB change of that noise component reaches the
+    symbol's output, since sparse noise can lose it in the rounding of the forward transform.
+    """
+    leading = [set(), set()]
+    sparse = [0, 0]
+    rounding = [set(), set()]
+    for tones, set_index in symbols:
+        config = model_config(all_sets[set_index])
+        if config.threshold == 0:
+            continue
+        trace = []
+        output = papr_model.process_symbol(tones, config, trace)
+        clip_inputs = [grid for _, name, grid in trace if name == "inverse 1"]
+        for iteration, grid in enumerate(clip_inputs):
+            for position, sample in enumerate(grid):
+                power = sample[0] ** 2 + sample[1] ** 2
+                if power <= config.threshold ** 2:
+                    continue
+                lane = position & 1
+                noise = papr_model.clip_noise(sample, config.threshold)
+                inside = [abs(component) < papr_model.NOISE_LIMIT for component in noise]
+                if all(inside):
+                    leading[lane].add(power.bit_length() - 1)
+                    if SPARSE_POWER[0] <= power < SPARSE_POWER[1]:
+                        sparse[lane] += 1
+
+                # Check each new rounding case against the output
+                scale = papr_model.clip_scale(power, config.threshold)
+                for component in range(2):
+                    case = rounding_case(sample[component], scale)
+                    if not case or not inside[component] or (component, case) in rounding[lane]:
+                        continue
+                    moved = output_with_noise_step(tones, config, iteration, position, component,
+                                                   ROUNDING_CASES[case])
+                    if moved != output:
+                        rounding[lane].add((component, case))
+    return leading, sparse, rounding
+
+
+# Cases whose clip passes must show all of the above
+CLIP_COVERAGE_CASES = ("threshold",)
+
+
+def check_clip_coverage(name, sets, symbols):
+    leading, sparse, rounding = clip_coverage(symbols, [DEFAULTS] + list(sets))
+    missing = []
+    for lane in range(2):
+        gaps = sorted(set(REACHABLE_LEADING[lane]) - leading[lane])
+        if gaps:
+            missing.append("lane %d leading ones at %s" % (lane, gaps))
+        if not sparse[lane]:
+            missing.append("lane %d sparse power" % lane)
+        for component, part in enumerate(("I", "Q")):
+            for case in ROUNDING_CASES:
+                if (component, case) not in rounding[lane]:
+                    missing.append("lane %d %s %s" % (lane, part, case))
+        print("%s: clip lane %d sees leading ones %d to %d, %d sparse powers, %d of 8 rounding cases"
+              % (name, lane, min(leading[lane]), max(leading[lane]), sparse[lane], len(rounding[lane])))
+    if missing:
+        raise SystemExit("%s: clip coverage misses %s" % (name, ", ".join(missing)))
+
+
 # Cases
 
 def build_cases():
@@ -160,6 +313,27 @@ def build_cases():
             for threshold in (0x0000, 0x0001, 0xFFFF, 1500)]
     symbols = [(qpsk_symbol(rng, 16384, reserved), 1), (peaks_symbol(rng), 2),
                (qpsk_symbol(rng, 16384, reserved), 3), (peaks_symbol(rng), 4)]
+
+    # Exact samples in grid word 0 for the clipper's leading-one detect and scale rounding.
+    # Ladders and the full-scale corner cover every reachable leading one on both lanes, and
+    # the sparse powers sit at even and odd positions. At A = 34 the samples round exact ties
+    # of both parities, and at A = 46 they land just below and above a tie, in I and Q of both
+    # lanes. Their impulses elsewhere make the noise dense, so that a one-LSB change survives
+    # the forward transform, and STEP and SPILL_CAP near full scale carry it to the output.
+    corner = [(-8192, -8192), (0, 0), (0, 0), (0, 0)]
+    sparse = [(-2070, 0), (-2070, 0), (-3217, -2700), (2700, -3217)]
+    ties = [(-67, 11), (-67, 11), (11, -67), (11, -67)]
+    near_ties = [(43, -43), (43, -43), (-43, 43), (-43, 43)]
+    exact = [(1, word_zero_symbol(ladder_samples(1))),
+             (8, word_zero_symbol(ladder_samples(8))),
+             (34, word_zero_symbol(ties, rng, 6, 2000)),
+             (46, word_zero_symbol(near_ties, rng, 6, 2000)),
+             (64, word_zero_symbol(ladder_samples(64))),
+             (512, word_zero_symbol(sparse)),
+             (2048, word_zero_symbol(corner))]
+    for threshold, tones in exact:
+        sets.append(dict(threshold=threshold, step=0x7FFF, spill_cap=0x7FFF, iterations=1, mask=mask_of(reserved)))
+        symbols.append((tones, len(sets)))
     cases["threshold"] = (sets, symbols, [(0, 2), (1, 3), (2, 1), (3, 3)])
 
     rng = random.Random(1009)
@@ -268,6 +442,10 @@ def write_case(name, sets, symbols, contrasts=()):
         if not differing:
             raise SystemExit("%s: symbol %d gives the same output under sets %d and %d" % (name, index, set_index, other))
         print("%s: symbol %d, set %d against set %d: %d tones differ" % (name, index, set_index, other, differing))
+
+    # Check what the clip passes see
+    if name in CLIP_COVERAGE_CASES:
+        check_clip_coverage(name, sets, symbols)
 
     write_lines(os.path.join(folder, "input.hex"), name, "Input beats, 128 a symbol", inputs)
     write_lines(os.path.join(folder, "expected.hex"), name, "Expected output beats, 128 a symbol", outputs)
