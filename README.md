@@ -35,7 +35,7 @@ Figures come from commit 7fcef94 (RTL and flow).
 | SLVT share | 35% of cells | 0% | r03 |
 | Scan chains | 8, one clock each, clk_cfg on chain 7 | 8 chains of 738 to 752 flops, shift test passes | r03, `tests/scan/run.sh` |
 | Constraints, taps and exceptions before routing | pass | pass in func and shift | `signoff run --early`, r02 |
-| Mutants caught | 26 of 30, 14 of 20 | see the CI log | `signoff run --only mutants` |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | `signoff run --only mutants` at commit a7b5c09 |
 | Signal layers M1 to M7, supply M8 and M9 | as stated | set in the flow, routing not run | |
 | Static IR drop per rail | 3% | not run | |
 
@@ -48,6 +48,19 @@ views and the full sign-off. The block is therefore not signed off. The design i
 over the cell goal, because the clipper and the two butterfly lanes must
 run at the rates that a 26,000-cycle symbol needs (see `runs/r01_trial.rst`).
 Open items stand in `signoff/pending`.
+
+The two surviving control mutants (`u_sequencer.input_enable` and a term
+of `u_sequencer.correction_read` stuck at 1) only add reads of an SRAM that
+the sequencer owns, whose data no output uses. A probe that hashed every
+output in every cycle of all twelve runs found both identical to the
+unmutated design, so no test can catch them.
+
+The model tests show the peak-power reduction of R1 (0.41 dB with the
+reserved tones alone, 1.80 dB with data-tone spill) within 0.1 dB of a
+floating-point reference. The per-tone corrections are coarser than the
+reference, because scaling the forward output by 2^(10 - s) restores the
+size of the noise transform but not its resolution, and STEP below 2.0
+limits what 16 reserved tones can take in one iteration.
 
 ## Tools
 
