@@ -111,7 +111,11 @@ flag on the first.
 
 The input stream accepts a beat only where there is room for it, so
 ``in_ready`` is low while both input grids are full. A beat is never lost
-once accepted. ``in_ready`` does not depend on ``in_valid``.
+once accepted. ``in_ready`` does not depend on ``in_valid``. When the
+arriving grid has one word left and the other grid is full, ``in_ready`` is
+high in every other cycle, since a beat accepted at one edge is known only
+at the next. A grid counts as full from the second edge after its 128th
+beat is accepted.
 
 .. list-table:: Input beats
    :header-rows: 1
@@ -213,9 +217,11 @@ handshakes, and ``cfg_bvalid`` rises with it. The slave holds
 response has been accepted. A read captures the register at the first edge
 after its address handshake into ``cfg_rdata``, with ``cfg_rvalid``, and
 ``cfg_arready`` stays low until the read data has been accepted. A ready
-output may rise before its valid input and may be high for single cycles
-while the slave waits, so a master must hold each valid until its
-handshake, as AXI requires.
+output may rise before its valid input. While the slave waits, each ready
+is high in every other cycle, because the handshake is seen only one cycle
+later through the boundary register. A master must hold each valid until
+its handshake, as AXI requires, and back-to-back writes take at least five
+``clk_cfg`` cycles each.
 
 Configuration sets
 ------------------
