@@ -29,7 +29,7 @@ STAMPS = $(BUILD)/stamps
 OPENROAD = openroad -no_init -exit
 LIB = flow/lib/common.tcl $(FLOW_BLOCK)/setup.tcl
 
-.PHONY: all synth floorplan pdn gplace place scan checks ci test clean FORCE
+.PHONY: all synth floorplan pdn gplace place scan cts grt checks ci test clean FORCE
 all: place
 
 synth: $(BUILD)/1_synth.v
@@ -154,6 +154,27 @@ $(BUILD)/3_5_scan.odb: $(STAMPS)/scan
 
 scan: $(BUILD)/3_5_scan.odb $(BUILD)/reports/checks_3_5_scan.ok
 	bash tests/scan/run.sh $(BUILD)/3_5_scan.odb
+
+# Clock trees and repair at SS and FF
+CTS_IN = flow/lib/cts.tcl $(FLOW_BLOCK)/clock.tcl $(LIB) $(SDC_ALL) $(BUILD)/3_5_scan.odb
+$(STAMPS)/cts: $(CTS_IN) FORCE
+	$(call stamp,$(CTS_IN),threads=$(THREADS))
+
+$(BUILD)/4_2_repair.odb: $(STAMPS)/cts
+	$(call run,4_cts,CTS_STEP=tree $(OPENROAD) flow/lib/cts.tcl)
+	@cat $(BUILD)/reports/cts.txt
+
+# Global route
+GRT_IN = flow/lib/cts.tcl $(FLOW_BLOCK)/clock.tcl $(LIB) $(SDC_ALL) $(BUILD)/4_2_repair.odb
+$(STAMPS)/grt: $(GRT_IN) FORCE
+	$(call stamp,$(GRT_IN),threads=$(THREADS))
+
+$(BUILD)/5_1_grt.odb: $(STAMPS)/grt
+	$(call run,5_1_grt,CTS_STEP=route $(OPENROAD) flow/lib/cts.tcl)
+	@cat $(BUILD)/reports/cts.txt
+
+cts: $(BUILD)/4_2_repair.odb
+grt: $(BUILD)/5_1_grt.odb
 
 checks: $(BUILD)/reports/checks_3_3_dplace.ok
 

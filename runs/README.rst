@@ -59,6 +59,20 @@ project's own figure (cells and taps over the core less the macros).
      - 8,039
      - 55.4%
 
-Records: ``r01_trial.rst``, ``r02_depth16.rst`` and ``r03_scan.rst``. The
+   * - r04
+     - r03 and its clock stage
+     - global route
+     - 69,052
+     - 178.85 x 111.78
+     - +6.5
+     - 0
+     - +5.0 ps at FF
+     - 0
+     - not run
+     - not run
+     - 59.9%
+
+Records: ``r01_trial.rst``, ``r02_depth16.rst``, ``r03_scan.rst`` and
+``r04_clock.rst``. The
 placement picture of r03 is ``r03_place.png`` and its chains are listed in
 ``r03_scan_chains.rpt``.

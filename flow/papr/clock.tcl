@@ -1,14 +1,50 @@
 # Vasteras-PAPR clock tree
 
-# No stage sources this file yet. It holds the tree settings that the plan fixes, for the clock
-# stage that follows placement.
-
 # Tree cells and wires
+# The platform estimates clock wires at 51 ohm/um, where the M5 that carries the trunks has 19, so
+# the tree is sized and timed with M5 wires.
+set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set clock_wire_layer M5
 
-# Insertion delay targets
-# The SRAM clock pins hang on the register tree about 50 ps ahead of the flops, which gives the
-# SRAM read path that time and covers the macros' hold on their inputs.
+# Register file subtree
+# One buffer on clk_core drives every clock sink of the register file, so that the tree builder
+# gives its flops and entry gates a subtree of their own and balances that subtree as one branch.
+# The tree builder skips a net that already drives one of its own buffer sizes, so the root is a
+# size outside the tree list. The subtree is the tree builder's clustered H-tree, balanced with the
+# other branches by measured delay below, and not a zero-skew merge as in "Delay Minimization for
+# Zero-Skew Routing" (Edahiro), sections 2 and 4.
+set regfile_root_buffer BUFx10_ASAP7_75t_L
+
+# Branch balance
+# The tree builder balances gated branches against the free flops of their clock only coarsely.
+# A branch whose registers arrive early by more than half a delay buffer at SS gets buffers in
+# front of its gate, up to a few passes.
+set branch_delay_buffer BUFx4f_ASAP7_75t_L
+set branch_step_ps 16
+set branch_passes 4
+
+# SRAM clocks
+# The tree builder would put the macros on a tree of their own. Their clock pins are detached
+# before the tree is built, and each is then hung on the register tree, about 50 ps ahead of the
+# flops at SS, through a tap buffer beside the tree net and a buffer at the macro. That gives the
+# SRAM read path the time and covers the macros' 50 ps hold on their inputs.
+set sram_clock_buffer BUFx8_ASAP7_75t_L
 set sram_clock_advance_ps 50
+set sram_clock_tolerance_ps 8
+
+# Match of the two trees
+# clk_cfg is timed as synchronous to clk_core, so its smaller tree gets buffers at its root until
+# the mean insertion delays at SS lie within clock_match_ps.
+set clock_match_buffer BUFx12f_ASAP7_75t_L
 set clock_match_ps 20
+
+# Repair after the tree
+# Setup is repaired with a margin for global-route parasitics, which read about 50 ps worse than
+# placement estimates on the worst paths. Hold is repaired with a smaller margin for the same.
+set tree_setup_margin_ps 50
+set hold_margin_ps 10
+
+# Repair at global route
+# Global-route parasitics stand close to the routed ones, so hold keeps only a small margin there.
+set route_hold_margin_ps 5

@@ -1,0 +1,549 @@
+# Clock tree stage
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join $::env(FLOW_BLOCK) clock.tcl]
+
+# Read both corners
+# SS times setup and FF hold. The fakeram views are typical only and go into both corners.
+define_corners ss ff
+foreach file [lef_files] {
+    read_lef $file
+}
+# The fakeram libraries load once for each corner, which STA-1140 reports as a duplicate.
+suppress_message STA 1212
+suppress_message STA 1140
+foreach corner {SS FF} {
+    set ::corner $corner
+    foreach file [concat [liberty_files $vt_base] [liberty_files $vt_fast] [macro_liberty_files]] {
+        read_liberty -corner [string tolower $corner] $file
+    }
+}
+set ::corner SS
+
+# Read the placed design, or the repaired one for the route
+# The global route runs in a session of its own, because repair with global-route parasitics
+# stops with EST-0104 in the session that built the tree.
+set step [expr {[info exists ::env(CTS_STEP)] ? $::env(CTS_STEP) : "tree"}]
+if {$step eq "route"} {
+    set ::clock_tree_built 1
+    read_db [file join $build_dir 4_2_repair.odb]
+} else {
+    read_db [file join $build_dir 3_5_scan.odb]
+}
+flow_read_sdc
+flow_set_rc
+flow_dont_use
+flow_dont_use_fast 1
+set_wire_rc -clock -layer $clock_wire_layer
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Give the clock arrival at a pin in ps, midway between early and late
+proc pin_arrival {pin corner} {
+    sta::worst_slack_cmd max
+    dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
+        return [expr {1e12 * [dict get $corners $corner]}]
+    }
+    return ""
+}
+
+# Give the mean register arrival of a clock in ps at one corner
+proc clock_mean {clock corner} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    return [expr {1e12 * [dict get $means $corner]}]
+}
+
+# Sort register arrivals by clock, corner and group
+# Groups are the top-level units, with the register file's cells apart.
+proc clock_groups {} {
+    set groups {}
+    foreach clock {clk_core clk_cfg} {
+        lassign [::clock_arrival::measure $clock] name pins means
+        dict for {pin corners} $pins {
+            set inst [sta::get_full_name [$pin instance]]
+            set group [expr {[string match $::regfile_pattern $inst] ? "regfile" : [lindex [split $inst .] 0]}]
+            dict for {corner time} $corners {
+                dict lappend groups [list $clock $corner all] [expr {1e12 * $time}]
+                dict lappend groups [list $clock $corner $group] [expr {1e12 * $time}]
+            }
+        }
+    }
+    return $groups
+}
+
+# List the registers that start or end a port path
+proc port_registers {} {
+    set registers {}
+    foreach path [find_timing_paths -from [all_inputs] -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        set pin [get_property $path endpoint]
+        if {![get_property $pin is_port]} {
+            dict set registers [get_full_name [get_cells -of_objects $pin]] 1
+        }
+    }
+    foreach path [find_timing_paths -to [all_outputs] -group_path_count 100000 -endpoint_path_count 100000] {
+        set pin [get_property $path startpoint]
+        if {![get_property $pin is_port]} {
+            dict set registers [get_full_name [get_cells -of_objects $pin]] 1
+        }
+    }
+    return $registers
+}
+
+# Write the clock report
+# Insertion delay is the mean register arrival, skew the spread over all registers of the clock,
+# and port skew the largest distance of a port register from the mean.
+proc report_clocks {title} {
+    set lines [list "$title" [format "%-9s %-6s %-14s %6s %8s %8s %8s %8s" clock corner group registers min mean max spread]]
+    set groups [clock_groups]
+    foreach key [lsort [dict keys $groups]] {
+        set times [dict get $groups $key]
+        set min [tcl::mathfunc::min {*}$times]
+        set max [tcl::mathfunc::max {*}$times]
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        lappend lines [format "%-9s %-6s %-14s %6d %8.1f %8.1f %8.1f %8.1f" {*}$key [llength $times] $min $mean $max [expr {$max - $min}]]
+    }
+    set registers [port_registers]
+    foreach clock {clk_core clk_cfg} {
+        lassign [::clock_arrival::measure $clock] name pins means
+        foreach corner {ss ff} {
+            set mean [expr {1e12 * [dict get $means $corner]}]
+            set worst 0.0
+            set worst_inst ""
+            set count 0
+            dict for {pin corners} $pins {
+                set inst [sta::get_full_name [$pin instance]]
+                if {![dict exists $registers $inst]} {
+                    continue
+                }
+                incr count
+                set offset [expr {1e12 * [dict get $corners $corner] - $mean}]
+                if {abs($offset) > abs($worst)} {
+                    set worst $offset
+                    set worst_inst $inst
+                }
+            }
+            lappend lines [format "%-9s %-6s port registers %4d, worst %+6.1f ps from the mean (%s)" $clock $corner $count $worst $worst_inst]
+        }
+    }
+    foreach corner {ss ff} {
+        set core_mean [clock_mean clk_core $corner]
+        set cfg_mean [clock_mean clk_cfg $corner]
+        lappend lines [format "%-6s clk_cfg - clk_core mean insertion %+6.1f ps" $corner [expr {$cfg_mean - $core_mean}]]
+        foreach pin $::sram_clock_pins {
+            set arrival [pin_arrival $pin $corner]
+            lappend lines [format "%-6s SRAM %-22s clock %6.1f ps, %5.1f ps ahead of the flops" $corner \
+                [sta::get_full_name $pin] $arrival [expr {$core_mean - $arrival}]]
+        }
+    }
+    set slew 0.0
+    foreach pin [concat [sta::all_registers -clock_pins] $::sram_clock_pins] {
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+    lappend lines [format "largest clock slew at a register or SRAM (SS) %.1f ps" $slew]
+    set report [open [file join $::report_dir clock_tree.txt] a]
+    foreach line $lines {
+        puts $line
+        puts $report $line
+    }
+    puts $report ""
+    close $report
+}
+
+# Give worst slack of one kind at one corner
+proc corner_slack {delay corner} {
+    set slack 1e30
+    foreach path [find_timing_paths -path_delay $delay -scenes $corner -sort_by_slack -group_path_count 1] {
+        set slack [expr {min($slack, [get_property $path slack])}]
+    }
+    return $slack
+}
+
+# Count the buffers that hold repair has inserted
+proc hold_buffers {} {
+    set count 0
+    foreach inst [$::block getInsts] {
+        if {[string match hold* [$inst getName]]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# Add one row of stage figures to the summary
+proc report_stage {title} {
+    set area [flow_utilization]
+    set share [flow_slvt_share]
+    set line [format "%-26s setup SS %7.1f ps, hold FF %7.1f ps, hold SS %7.1f ps, hold buffers %5d, cells %6d, utilization %5.2f %%, SLVT %5.2f %%" \
+        $title [corner_slack max ss] [corner_slack min ff] [corner_slack min ss] [hold_buffers] [dict get $share cells] \
+        [expr {100 * [dict get $area utilization]}] [expr {100 * [dict get $share share]}]]
+    puts $line
+    set report [open [file join $::report_dir cts.txt] a]
+    puts $report $line
+    close $report
+}
+
+# Route globally and note the usage and overflow
+proc route_globally {args} {
+    utl::teeStringBegin
+    global_route {*}$args
+    foreach line [split [utl::teeStringEnd] \n] {
+        if {[regexp {^Total\s+(\d+)\s+(\d+)\s+([\d.]+%)\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $line all resource demand usage horizontal vertical overflow]} {
+            set report [open [file join $::report_dir cts.txt] a]
+            puts $report "Global route: usage $usage of $resource, overflow $overflow"
+            close $report
+        }
+    }
+}
+
+# Route the repaired design globally
+if {$step eq "route"} {
+    set sram_clock_pins [get_pins -of_objects [get_cells -filter "is_memory"] -filter "name == clk"]
+    route_globally -congestion_report_file [file join $report_dir congestion.rpt] -verbose
+    estimate_parasitics -global_routing
+    report_stage "Global route"
+    report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_expanded -digits 1 \
+        > [file join $report_dir grt_setup_before.rpt]
+
+    # Repair with global-route parasitics
+    # Long nets read slower once routed, and the clock leaves grow too, so slew, setup and hold
+    # are repaired again and the moved cells rerouted.
+    repair_design -max_utilization [expr {100 * $max_utilization}]
+    global_route -start_incremental
+    detailed_placement
+    route_globally -end_incremental -congestion_report_file [file join $report_dir congestion.rpt]
+    estimate_parasitics -global_routing
+
+    flow_dont_use_fast 0
+    repair_timing -setup \
+        -setup_margin $setup_margin_ps \
+        -repair_tns 100 \
+        -max_utilization [expr {100 * $max_utilization}]
+    if {[dict get [flow_slvt_share] share] > $slvt_share_max} {
+        flow_limit_slvt $slvt_share_max
+    }
+
+    flow_dont_use_fast 1
+    repair_timing -hold \
+        -hold_margin $route_hold_margin_ps \
+        -max_utilization [expr {100 * $max_utilization}]
+    global_route -start_incremental
+    detailed_placement
+    route_globally -end_incremental -congestion_report_file [file join $report_dir congestion.rpt]
+    check_placement -verbose -report_file_name [file join $report_dir grt_check.rpt]
+
+    # Time with global-route parasitics
+    estimate_parasitics -global_routing
+    report_stage "Global route repaired"
+    report_clocks "Clock trees at global route"
+    report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_expanded -digits 1 \
+        > [file join $report_dir grt_setup.rpt]
+    report_checks -path_delay min -scenes ff -group_path_count 5 -format full_clock_expanded -digits 1 \
+        > [file join $report_dir grt_hold.rpt]
+    set share [flow_slvt_share]
+    puts [format "SLVT share %.1f %% of %d cells" [expr {100 * [dict get $share share]}] [dict get $share cells]]
+    flow_save 5_1_grt
+    exit
+}
+
+file delete [file join $report_dir clock_tree.txt] [file join $report_dir cts.txt]
+
+# Detach the SRAM clock pins
+set core_net [$block findNet clk_core]
+set sram_iterms {}
+foreach iterm [$core_net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend sram_iterms $iterm
+    }
+}
+foreach iterm $sram_iterms {
+    $iterm disconnect
+}
+puts "Detached [llength $sram_iterms] SRAM clock pins"
+
+# Root the register file subtree at the centre of its sinks
+set regfile_pins {}
+set sum_x 0.0
+set sum_y 0.0
+foreach pin [get_pins -of_objects [get_nets clk_core] -filter "direction == input"] {
+    if {[string match $regfile_pattern [get_full_name [get_cells -of_objects $pin]]]} {
+        lappend regfile_pins $pin
+        lassign [sta::pin_location $pin] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+}
+set count [llength $regfile_pins]
+insert_buffer -buffer_cell $regfile_root_buffer -net clk_core -load_pins $regfile_pins \
+    -location [list [expr {1e6 * $sum_x / $count}] [expr {1e6 * $sum_y / $count}]] \
+    -buffer_name regfile_clock_root -net_name regfile_clock
+puts "Register file subtree root drives $count sinks"
+
+# Build the trees
+clock_tree_synthesis \
+    -root_buf $clock_root_buffer \
+    -buf_list $clock_buffers \
+    -sink_clustering_enable \
+    -balance_levels \
+    -repair_clock_nets
+
+# Time the trees as built
+# Propagate the clocks before estimating, or the clock nets keep no parasitics.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Give the gate or subtree root that a register hangs on, or "" for a free register
+proc branch_root {pin} {
+    set net [get_nets -of_objects $pin]
+    set name [get_full_name $net]
+    if {[info exists ::branch_of($name)]} {
+        return $::branch_of($name)
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    set root ""
+    if {$driver ne ""} {
+        set cell [get_cells -of_objects $driver]
+        if {[string match ICG* [get_property $cell ref_name]] || [string match regfile_clock_root* [get_full_name $cell]]} {
+            set root $cell
+        } else {
+            set root [branch_root [get_pins -of_objects $cell -filter "direction == input"]]
+        }
+    }
+    set ::branch_of($name) $root
+    return $root
+}
+
+# Delay the early branches of each clock to its free registers
+for {set pass 0} {$pass < $branch_passes} {incr pass} {
+    array unset branch_of
+    set inserted 0
+    foreach clock {clk_core clk_cfg} {
+        lassign [::clock_arrival::measure $clock] name pins means
+        set times {}
+        dict for {pin corners} $pins {
+            dict lappend times [branch_root $pin] [expr {1e12 * [dict get $corners ss]}]
+        }
+        set free [dict get $times ""]
+        set target [expr {[tcl::mathop::+ {*}$free] / [llength $free]}]
+        set early {}
+        dict for {root values} $times {
+            set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+            if {$root ne "" && $target - $mean > $branch_step_ps / 2} {
+                dict set early $root [expr {$target - $mean}]
+            }
+        }
+        dict for {root lead} $early {
+            set input [get_pins -of_objects $root -filter "name == CLK || name == A"]
+            if {[dict exists $early [branch_root $input]]} {
+                continue
+            }
+            lassign [sta::pin_location $input] x y
+            insert_buffer -buffer_cell $branch_delay_buffer -load_pins $input \
+                -location [list [expr {1e6 * $x}] [expr {1e6 * $y}]] -buffer_name branch_delay -net_name branch_delay
+            incr inserted
+            puts [format "%s branch %s: %.1f ps early, delayed" $clock [get_full_name $root] $lead]
+        }
+    }
+    puts "Branch balance pass $pass: $inserted delay buffers"
+    if {!$inserted} {
+        break
+    }
+    estimate_parasitics -placement
+}
+
+# Place a clock buffer on a net and give its output net
+proc add_clock_buffer {master name x y net} {
+    set buffer [odb::dbInst_create $::block $master $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $::block ${name}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    return $output
+}
+
+# List the tree nets ahead of the gates and the register file subtree
+set tree_nets {}
+set queue [list $core_net]
+while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lappend tree_nets $net
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] || [string match regfile_clock_root* [$inst getName]]
+            || ![string match BUF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+            lappend queue $output
+        }
+    }
+}
+
+# Hang each SRAM on the register tree
+# A tap buffer beside a tree net's driver keeps the long wire off the trunk, and a buffer at the
+# macro gives the clock pin a sharp edge. Each try moves the tap to the tree net whose arrival
+# and distance best give the target without passing it. A try that arrives late by more than
+# the tolerance moves on, and the miss corrects the estimate for the next try. One that arrives
+# early gets delay buffers in front of the macro's buffer.
+set sram_clock_pins {}
+set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+set target [expr {[clock_mean clk_core ss] - $sram_clock_advance_ps}]
+foreach iterm $sram_iterms {
+    set inst_name [[$iterm getInst] getName]
+    set name [lindex [split $inst_name .] 0]
+    set pin [get_pins $inst_name/[[$iterm getMTerm] getName]]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set macro_box [[$iterm getInst] getBBox]
+    set outward [expr {2 * $pin_x > [$macro_box xMin] + [$macro_box xMax] ? 1 : -1}]
+    set buffer_x [expr {$pin_x + $outward * 2 * $dbu}]
+    set candidates {}
+    foreach net $tree_nets {
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver $term
+            }
+        }
+        if {$driver eq ""} {
+            continue
+        }
+        lassign [$driver getAvgXY] found x y
+        set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+        set driver_pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+        lappend candidates [list $net [pin_arrival $driver_pin ss] $distance $x $y]
+    }
+    set tap_net [add_clock_buffer $buffer_master sram_tap_$name $buffer_x $pin_y $core_net]
+    set buffer_net [add_clock_buffer $buffer_master sram_clock_$name $buffer_x $pin_y $tap_net]
+    set tap [$block findInst sram_tap_$name]
+    $iterm connect $buffer_net
+    set stage_delay 45.0
+    set tried {}
+    set miss ""
+    for {set try 0} {$try < 6} {incr try} {
+        set choice ""
+        set choice_cost 1e30
+        foreach candidate $candidates {
+            lassign $candidate net arrival distance
+            set estimate [expr {$arrival + $stage_delay + 0.2 * $distance}]
+            if {$net in $tried || $estimate > $target + $sram_clock_tolerance_ps} {
+                continue
+            }
+            set cost [expr {$target - $estimate + 0.3 * $distance}]
+            if {$cost < $choice_cost} {
+                set choice $candidate
+                set choice_cost $cost
+            }
+        }
+        if {$choice eq ""} {
+            break
+        }
+        lassign $choice net arrival distance x y
+        lappend tried $net
+        [$tap findITerm A] disconnect
+        [$tap findITerm A] connect $net
+        $tap setLocation $x $y
+        estimate_parasitics -placement
+        set miss [expr {[pin_arrival $pin ss] - $target}]
+        puts [format "SRAM %s from %s (%.1f ps, %.0f um): %+.1f ps from the target" $inst_name [$net getName] $arrival $distance $miss]
+        if {$miss <= $sram_clock_tolerance_ps} {
+            break
+        }
+        set stage_delay [expr {$target + $miss - $arrival - 0.2 * $distance}]
+        set miss ""
+    }
+    if {$miss eq ""} {
+        flow_fail "no tree net gives SRAM $inst_name its clock ahead of the target"
+    }
+    set delays 0
+    while {$miss < -$sram_clock_tolerance_ps && $delays < 4} {
+        insert_buffer -buffer_cell $branch_delay_buffer -load_pins [get_pins sram_clock_$name/A] \
+            -location [list [expr {double($buffer_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
+            -buffer_name sram_delay -net_name sram_delay
+        incr delays
+        estimate_parasitics -placement
+        set miss [expr {[pin_arrival $pin ss] - $target}]
+        puts [format "SRAM %s with %d delay buffers: %+.1f ps from the target" $inst_name $delays $miss]
+    }
+    lappend sram_clock_pins $pin
+}
+
+# Delay clk_cfg at its root until the trees match
+set cfg_net [$block findNet clk_cfg]
+set added 0
+while {1} {
+    set lag [expr {[clock_mean clk_core ss] - [clock_mean clk_cfg ss]}]
+    puts [format "clk_cfg lags clk_core by %.1f ps at SS" $lag]
+    if {$lag <= $clock_match_ps / 2 || $added >= 8} {
+        break
+    }
+    set loads {}
+    foreach iterm [$cfg_net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+    }
+    lassign [[lindex [$cfg_net getITerms] 0] getAvgXY] found x y
+    insert_buffer -buffer_cell $clock_match_buffer -net clk_cfg -load_pins [get_pins $loads] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name clk_cfg_match_$added -net_name clk_cfg_match_$added
+    incr added
+    estimate_parasitics -placement
+}
+
+# Legalize the tree
+detailed_placement
+check_placement -verbose -report_file_name [file join $report_dir cts_check.rpt]
+estimate_parasitics -placement
+report_clocks "Clock trees"
+flow_save 4_1_cts
+
+# Read the constraints again against the built tree
+set ::clock_tree_built 1
+flow_read_sdc
+estimate_parasitics -placement
+report_stage "After the tree"
+
+# Repair slew, capacitance and fanout
+repair_design -max_utilization [expr {100 * $max_utilization}]
+estimate_parasitics -placement
+
+# Repair setup with SLVT allowed
+flow_dont_use_fast 0
+repair_timing -setup \
+    -setup_margin $tree_setup_margin_ps \
+    -repair_tns 100 \
+    -max_utilization [expr {100 * $max_utilization}]
+estimate_parasitics -placement
+flow_report_timing "After setup repair"
+
+# Hold the SLVT share under its cap
+if {[dict get [flow_slvt_share] share] > $slvt_share_max} {
+    repair_timing -recover_power 100 -setup_margin $tree_setup_margin_ps
+    estimate_parasitics -placement
+    flow_limit_slvt $slvt_share_max
+    estimate_parasitics -placement
+}
+report_stage "After setup repair"
+
+# Repair hold in LVT
+flow_dont_use_fast 1
+repair_timing -hold \
+    -hold_margin $hold_margin_ps \
+    -max_utilization [expr {100 * $max_utilization}]
+estimate_parasitics -placement
+report_stage "After hold repair"
+
+# Legalize the repairs
+detailed_placement
+optimize_mirroring
+check_placement -verbose -report_file_name [file join $report_dir repair_check.rpt]
+estimate_parasitics -placement
+report_stage "Repaired"
+report_clocks "Clock trees after repair"
+set share [flow_slvt_share]
+puts [format "SLVT share %.1f %% of %d cells" [expr {100 * [dict get $share share]}] [dict get $share cells]]
+flow_save 4_2_repair

@@ -1,0 +1,47 @@
+r04: clock trees, repair and global route
+=========================================
+
+The stitched database of r03 went through the clock stage
+(``flow/lib/cts.tcl`` with the settings and reasons in
+``flow/papr/clock.tcl``) and a global route, with the SS and FF libraries
+loaded and the SDC read again after the tree (``make grt``).
+
+::
+
+   After the tree             setup SS    -2.2 ps, hold FF   -65.0 ps, hold SS   -77.2 ps, hold buffers     0
+   Repaired                   setup SS    58.4 ps, hold FF     6.4 ps, hold SS    12.4 ps, hold buffers  5685, cells  68959
+   Global route: usage 24.49% of 2457981, overflow 0
+   Global route repaired      setup SS     6.5 ps, hold FF     5.0 ps, hold SS     8.0 ps, hold buffers  5778, cells  69052, utilization 59.93 %
+
+.. list-table:: Clock trees at SS (FF in brackets), ps
+   :header-rows: 1
+
+   * - Clock or group
+     - Registers
+     - Mean insertion
+     - Spread
+   * - clk_core
+     - 5,169
+     - 326.2 (187.7)
+     - 42.6 (28.6)
+   * - register file subtree
+     - 768
+     - 336.8 (194.7)
+     - 26.6 (12.2)
+   * - clk_cfg
+     - 752
+     - 327.7 (197.1)
+     - 40.3 (23.4)
+
+The two trees' mean insertions differ by 1.5 ps at SS and 9.4 ps at FF,
+against the aim of about 20 ps. The six SRAM clock pins hang 48 to 55 ps
+ahead of the flops at SS (28 to 34 ps at FF). The port registers lie
+within 17.4 ps of their mean at SS.
+
+The 5,778 hold buffers are mostly on the copies of the applied set from
+clk_cfg into clk_core, which carry the 50 ps of pin skew in their hold
+uncertainty, and on the SRAM inputs, which need 50 ps of hold.
+
+Not run: detailed routing, extraction and every check after it. The hold
+and setup figures are the flow's own, with global-route parasitics, not
+sign-off's.

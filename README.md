@@ -27,7 +27,9 @@ Figures come from commit 7fcef94 (RTL and flow).
 | Clip pass latency | 18 | 14 | `tests/latency/run.sh` |
 | Projection pass latency | 18 | 15 | `tests/latency/run.sh` |
 | clk_core setup at SS after placement | -50 ps (5% of the period) | +70.1 ps, TNS 0 (+64.2 ps with the chains stitched) | r03 |
-| clk_core and clk_cfg after the clock tree and routing, setup SS and hold FF | 0 | not run | |
+| clk_core and clk_cfg after the clock tree and global route, setup SS and hold FF (flow's figures) | 0 | setup +6.5 ps, hold +5.0 ps, overflow 0 | r04 |
+| Clock trees: insertion match, SRAM lead | about 20 ps, about 50 ps | 1.5 ps at SS, 48 to 55 ps | r04 |
+| Sign-off timing after routing | 0 | not run | |
 | Register file ports, setup SS and hold FF | 0 | not run | |
 | Outline | 1.6:1 | 178.85 x 111.78 um (1.600) | r03 |
 | Standard-cell utilization (core less macros) | 56% | 55.9% at the floorplan, 55.4% placed | r03 |
@@ -42,9 +44,10 @@ Figures come from commit 7fcef94 (RTL and flow).
 ## Status
 
 The full-size design is placed at its final clock with timing met, its
-scan chains are stitched, and the RTL passes every bench run bit for bit.
-Everything after that is open: the clock trees, routing, GDS, the hand-off
-views and the full sign-off. The block is therefore not signed off. The design is 27%
+scan chains are stitched, the clock trees are built and the design is
+globally routed with no overflow and timing met, and the RTL passes every
+bench run bit for bit. Everything after that is open: detailed routing,
+GDS, the hand-off views and the full sign-off. The block is therefore not signed off. The design is 27%
 over the cell goal, because the clipper and the two butterfly lanes must
 run at the rates that a 26,000-cycle symbol needs (see `runs/r01_trial.rst`).
 Open items stand in `signoff/pending`.
