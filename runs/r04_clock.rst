@@ -45,3 +45,22 @@ uncertainty, and on the SRAM inputs, which need 50 ps of hold.
 Not run: detailed routing, extraction and every check after it. The hold
 and setup figures are the flow's own, with global-route parasitics, not
 sign-off's.
+
+Open points seen in this run:
+
+* About 2,500 hold buffers sit on scan-in pins, because chains cross clock
+  branches. Stitching each chain within one branch should remove most of
+  them.
+* About 450 hold buffers are on ``in_data`` and about 300 on the ``cfg_*``
+  inputs, from the minimum input delay of 0 ps.
+* The tree builder splits clk_core at the port into a clock-gate tree and a
+  register tree, with a delay chain of about 110 ps on the register side.
+  Paths between them get no credit for a common clock path, which costs
+  roughly 15 to 20 ps of setup at SS.
+* The port registers lie up to 22.5 ps from their mean after the global
+  route, against sign-off's 30 ps on ASAP7, which leaves a thin margin.
+* The register file subtree is the tree builder's clustered tree with
+  delay balancing of the gated branches, not a zero-skew merge.
+* The same stage on r02's database, before stitching, gave setup +3.4 ps
+  and hold +5.7 ps at global route with 3,319 hold buffers. Identical runs
+  moved the hold figure before repair between -7.9 and +2.9 ps.
