@@ -29,7 +29,7 @@ STAMPS = $(BUILD)/stamps
 OPENROAD = openroad -no_init -exit
 LIB = flow/lib/common.tcl $(FLOW_BLOCK)/setup.tcl
 
-.PHONY: all synth floorplan pdn gplace place scan cts grt checks ci test clean FORCE
+.PHONY: all synth floorplan pdn gplace place scan cts grt route final gds checks signoff ci test clean FORCE
 all: place
 
 synth: $(BUILD)/1_synth.v
@@ -41,10 +41,11 @@ ci: $(BUILD)/reports/checks_3_1_gplace.ok
 
 # Stamp a stage's inputs by content
 # A stamp is rewritten only when the hash of the stage's files and settings changes, so a stage
-# reruns on a changed input and never on a newer date alone.
+# reruns on a changed input and never on a newer date alone. Paths in the build folder are
+# written relative to it, so that a copied folder keeps its stamps.
 define stamp
 	@mkdir -p $(STAMPS)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@{ sha256sum $(1) | sed 's| $(BUILD)/| BUILD/|'; echo '$(2)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
 endef
 
@@ -173,10 +174,45 @@ $(BUILD)/5_1_grt.odb: $(STAMPS)/grt
 	$(call run,5_1_grt,CTS_STEP=route $(OPENROAD) flow/lib/cts.tcl)
 	@cat $(BUILD)/reports/cts.txt
 
+# Fill and detailed route
+ROUTE_IN = flow/lib/route.tcl $(FLOW_BLOCK)/route.tcl $(LIB) $(SDC_ALL) $(BUILD)/5_1_grt.odb
+$(STAMPS)/route: $(ROUTE_IN) FORCE
+	$(call stamp,$(ROUTE_IN),threads=$(THREADS))
+
+$(BUILD)/5_2_route.odb: $(STAMPS)/route
+	$(call run,5_2_route,$(OPENROAD) flow/lib/route.tcl)
+
+# Final database, DEF, netlist and the flow's own extraction
+FINAL_IN = flow/lib/final.tcl $(FLOW_BLOCK)/route.tcl $(LIB) $(SDC_ALL) $(BUILD)/5_2_route.odb
+$(STAMPS)/final: $(FINAL_IN) FORCE
+	$(call stamp,$(FINAL_IN),threads=$(THREADS))
+
+$(BUILD)/6_final.odb: $(STAMPS)/final
+	$(call run,6_final,$(OPENROAD) flow/lib/final.tcl)
+
+# GDS from the final DEF and the cell layouts
+# The fakeram macros have no layout, so their cells stay empty.
+STREAM_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(MACRO_LEFS)
+STREAM_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/lib/stream_gds.py
+	$(call run,6_gds,klayout -zz -r flow/lib/stream_gds.py -rd in_def=$(BUILD)/6_final.def -rd out=$@ \
+		-rd top=$(DESIGN) -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd allow_empty='fakeram.*' \
+		-rd lefs="$(STREAM_LEFS)" -rd gds="$(STREAM_GDS)")
+
 cts: $(BUILD)/4_2_repair.odb
 grt: $(BUILD)/5_1_grt.odb
+route: $(BUILD)/5_2_route.odb
+final: $(BUILD)/6_final.odb
+gds: $(BUILD)/6_final.gds
 
 checks: $(BUILD)/reports/checks_3_3_dplace.ok
+
+# Sign-off: every stage to GDS, the sign-off command and the project's own checks
+# SIGNOFF_ARGS passes options such as --record to the command.
+signoff: $(BUILD)/6_final.gds
+	BUILD=$(BUILD) bash scripts/signoff.sh $(SIGNOFF_ARGS)
 
 # Project test suite, as CI runs it
 test:

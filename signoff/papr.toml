@@ -62,5 +62,5 @@ needs = ["build/papr/2_1_floorplan.odb", "build/papr/3_1_gplace.odb"]
 # Supply entry at assumed chip bumps, about 50 um apart for each rail
 # Written by scripts/power_sources.py from the power grid database, which puts each site on an M9 strap of its rail.
 [power]
-sources.VDD = [["M9", 34.76, 6.025], ["M9", 82.76, 6.025], ["M9", 130.76, 6.025], ["M9", 34.76, 56.025], ["M9", 82.76, 56.025], ["M9", 130.76, 56.025], ["M9", 34.76, 106.025], ["M9", 82.76, 106.025], ["M9", 130.76, 106.025]]
-sources.VSS = [["M9", 56.16, 6.025], ["M9", 104.16, 6.025], ["M9", 152.16, 6.025], ["M9", 56.16, 56.025], ["M9", 104.16, 56.025], ["M9", 152.16, 56.025], ["M9", 56.16, 106.025], ["M9", 104.16, 106.025], ["M9", 152.16, 106.025]]
+sources.VDD = [["M9", 34.76, 5.89], ["M9", 82.76, 5.89], ["M9", 130.76, 5.89], ["M9", 34.76, 55.89], ["M9", 82.76, 55.89], ["M9", 130.76, 55.89], ["M9", 34.76, 105.89], ["M9", 82.76, 105.89], ["M9", 130.76, 105.89]]
+sources.VSS = [["M9", 56.16, 5.89], ["M9", 104.16, 5.89], ["M9", 152.16, 5.89], ["M9", 56.16, 55.89], ["M9", 104.16, 55.89], ["M9", 152.16, 55.89], ["M9", 56.16, 105.89], ["M9", 104.16, 105.89], ["M9", 152.16, 105.89]]

@@ -339,7 +339,7 @@ for {set pass 0} {$pass < $branch_passes} {incr pass} {
             }
             lassign [sta::pin_location $input] x y
             insert_buffer -buffer_cell $branch_delay_buffer -load_pins $input \
-                -location [list [expr {1e6 * $x}] [expr {1e6 * $y}]] -buffer_name branch_delay -net_name branch_delay
+                -location [list [expr {1e6 * $x}] [expr {1e6 * $y}]] -buffer_name branch_delay -net_name branch_delay_net
             incr inserted
             puts [format "%s branch %s: %.1f ps early, delayed" $clock [get_full_name $root] $lead]
         }
@@ -462,7 +462,7 @@ foreach iterm $sram_iterms {
     while {$miss < -$sram_clock_tolerance_ps && $delays < 4} {
         insert_buffer -buffer_cell $branch_delay_buffer -load_pins [get_pins sram_clock_$name/A] \
             -location [list [expr {double($buffer_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
-            -buffer_name sram_delay -net_name sram_delay
+            -buffer_name sram_delay -net_name sram_delay_net
         incr delays
         estimate_parasitics -placement
         set miss [expr {[pin_arrival $pin ss] - $target}]
@@ -489,7 +489,7 @@ while {1} {
     lassign [[lindex [$cfg_net getITerms] 0] getAvgXY] found x y
     insert_buffer -buffer_cell $clock_match_buffer -net clk_cfg -load_pins [get_pins $loads] \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name clk_cfg_match_$added -net_name clk_cfg_match_$added
+        -buffer_name clk_cfg_match_$added -net_name clk_cfg_match_net_$added
     incr added
     estimate_parasitics -placement
 }

@@ -12,10 +12,21 @@ foreach tie [list $tie_high $tie_low] {
 }
 estimate_parasitics -placement
 
-# Repair slew, capacitance and fanout in the base flavour
+# Buffer the ports
+# Every port that switches gets a buffer of its own between the pin and the boundary register.
+# The clock ports get theirs from the tree.
 flow_dont_use_fast 1
-repair_design -max_utilization [expr {100 * $max_utilization}]
+buffer_ports -inputs -outputs -max_utilization [expr {100 * $max_utilization}]
 estimate_parasitics -placement
+
+# Repair slew, capacitance and fanout in the base flavour
+# scan_en is held by case analysis in both modes, so the resizer would leave its 6,000 loads on
+# the pin. It is freed for this repair alone, which gives it a buffer tree.
+unset_case_analysis [get_ports $scan_enable_port]
+repair_design -max_utilization [expr {100 * $max_utilization}]
+set_case_analysis 0 [get_ports $scan_enable_port]
+estimate_parasitics -placement
+puts [format "FLOW scan enable tree: %d loads on the pin" [llength [get_pins -of_objects [get_nets $scan_enable_port]]]]
 flow_report_timing "After design repair"
 
 # Repair setup with SLVT allowed
