@@ -18,7 +18,7 @@ RTL_FILES ?= $(shell python3 flow/lib/rtl_files.py files)
 RTL_INCLUDE ?= $(shell python3 flow/lib/rtl_files.py inc)
 SDC_FUNC ?= constraints/$(DESIGN)_func.sdc
 SDC_SHIFT ?= constraints/$(DESIGN)_shift.sdc
-SDC_ALL ?= $(wildcard constraints/*.sdc)
+SDC_ALL ?= constraints/$(DESIGN)_common.sdc $(SDC_FUNC) $(SDC_SHIFT)
 
 MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
 
