@@ -47,6 +47,7 @@ step command verdict "$@"
 
 # Own checks on the final database
 step scan_shift bash tests/scan/run.sh "$build/6_final.odb" "$reports/scan_chains.rpt"
+step reset bash tests/reset/run.sh "$build/6_final.odb"
 step floorplan python3 scripts/check_floorplan.py --floorplan "$build/2_1_floorplan.odb" --placed "$build/6_final.odb"
 step latency bash tests/latency/run.sh
 
