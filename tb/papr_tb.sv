@@ -463,6 +463,14 @@ module papr_tb;
     end
   endfunction
 
+  function automatic [31:0] written_view(input [7:0] address, input [31:0] data, input [3:0] strobe);
+    integer index;
+    written_view = 32'h0;
+    for (index = 0; index < SET_WORDS; index = index + 1) begin
+      if (address[7:2] == register_address(index) >> 2) written_view = stored_value(index, staging[index], data, strobe);
+    end
+  endfunction
+
   // AXI4-Lite master
   task automatic axi_write(input [7:0] address, input [31:0] data, input [3:0] strobe);
     integer cycle;
@@ -1016,6 +1024,10 @@ module papr_tb;
     check_forwarded(8'h18, 32'hffff_ffff, 4'hf, 32'h0, "unmapped 0x18");
     check_forwarded(8'h14, 32'h0000_ff00, 4'b0010, register_view(8'h14), "ITERATIONS with byte 0 masked");
 
+    // Writes that store, each read back at the edge where it takes effect
+    check_forwarded_store(8'h2c, 32'h5aa5_c33c, 4'b1010, "MASK3 with bytes 0 and 2 masked");
+    check_forwarded_store(8'h14, 32'h3c3c_3c01, 4'hf, "ITERATIONS");
+
     // A start-of-symbol three cycles after the apply handshake keeps the old set.
     write_set(2);
     check_plan = 0;
@@ -1048,19 +1060,7 @@ module papr_tb;
     reg [31:0] data;
     integer attempt;
     for (attempt = 0; attempt < 4 && !(attempt > 0 && read_edge == write_edge + 2); attempt = attempt + 1) begin
-      if (attempt > 0) begin
-        r_drop = 0;
-        axi_read(address, data);
-        r_drop = -1;
-      end
-      write_edge = 0;
-      fork
-        axi_write(address, value, strobe);
-        begin
-          while (write_edge == 0 || core_edges < write_edge) cfg_step;
-          axi_read(address, data);
-        end
-      join
+      forwarded_attempt(address, value, strobe, attempt, data);
       if (data !== expected) begin
         fail($sformatf("%s read at edge %0d against a write of %08x (strobes %b) at edge %0d: got %08x, expected %08x",
                        what, read_edge, value, strobe, write_edge, data, expected));
@@ -1068,6 +1068,46 @@ module papr_tb;
     end
     if (read_edge != write_edge + 2) fail("bench sequence error: no read captured at the edge of the write");
     note($sformatf("%s read at the edge of a write of %08x returns %08x", what, value, data));
+  endtask
+
+  // Each attempt writes another value, because a repeated write would leave the register holding
+  // the value that only the forwarding path should return.
+  task automatic check_forwarded_store(input [7:0] address, input [31:0] value, input [3:0] strobe,
+                                       input string what);
+    reg [31:0] data;
+    reg [31:0] written;
+    reg [31:0] expected;
+    integer attempt;
+    for (attempt = 0; attempt < 4 && !(attempt > 0 && read_edge == write_edge + 2); attempt = attempt + 1) begin
+      written = value + attempt * 32'h0101_0101;
+      expected = written_view(address, written, strobe);
+      if (expected === register_view(address)) fail("bench sequence error: the write leaves the register unchanged");
+      forwarded_attempt(address, written, strobe, attempt, data);
+      if (data !== expected) begin
+        fail($sformatf("%s read at edge %0d against a write of %08x (strobes %b) at edge %0d: got %08x, expected %08x",
+                       what, read_edge, written, strobe, write_edge, data, expected));
+      end
+    end
+    if (read_edge != write_edge + 2) fail("bench sequence error: no read captured at the edge of the write");
+    note($sformatf("%s read at the edge of a write of %08x returns %08x", what, written, data));
+  endtask
+
+  // Write once, and read from one clk_cfg edge after the write handshakes.
+  task automatic forwarded_attempt(input [7:0] address, input [31:0] value, input [3:0] strobe,
+                                   input integer attempt, output [31:0] data);
+    if (attempt > 0) begin
+      r_drop = 0;
+      axi_read(address, data);
+      r_drop = -1;
+    end
+    write_edge = 0;
+    fork
+      axi_write(address, value, strobe);
+      begin
+        while (write_edge == 0 || core_edges < write_edge) cfg_step;
+        axi_read(address, data);
+      end
+    join
   endtask
 
   // Apply with its later handshake at edge E and a start-of-symbol accepted at edge E + offset

@@ -101,6 +101,29 @@ def comb_symbol(rng, magnitude):
     return [(max(-32768, min(32767, i)), max(-32768, min(32767, q))) for i, q in tones]
 
 
+def pulse_train_symbol(rng, threshold, pulses=40, width=4, height=5, direction=-math.pi / 4):
+    """Raised-cosine pulses of height x A at random times on a level of -0.95 A, with the mean removed.
+
+    Tone 0 is then zero, but the clip takes far more from the pulses than from the level, so the
+    noise has a large mean and the forward output at bin 0 exceeds full scale once it is scaled
+    back. The direction turns the signal so that the excess shows in both I and Q.
+    """
+    level = [-0.95 * threshold] * papr_model.GRID_POINTS
+    for _ in range(pulses):
+        centre = rng.randrange(papr_model.GRID_POINTS)
+        for offset in range(-width, width + 1):
+            shape = math.cos(math.pi * offset / (2 * width + 2)) ** 2
+            level[(centre + offset) % papr_model.GRID_POINTS] += height * threshold * shape
+    mean = sum(level) / papr_model.GRID_POINTS
+    turn = cmath.exp(1j * direction)
+    tones = []
+    for tone in range(papr_model.TONES):
+        rate = -2j * math.pi * papr_model.bin_of_tone(tone) / papr_model.GRID_POINTS
+        value = turn * sum((sample - mean) * cmath.exp(rate * time) for time, sample in enumerate(level))
+        tones.append((int(round(value.real)), int(round(value.imag))))
+    return [(max(-32768, min(32767, i)), max(-32768, min(32767, q))) for i, q in tones]
+
+
 def word_zero_symbol(samples, rng=None, impulses=0, amplitude=0):
     """Tones whose inverse transform puts samples[j] exactly at grid position j, for j = 0 to 3.
 
@@ -254,6 +277,44 @@ def check_clip_coverage(name, sets, symbols):
         raise SystemExit("%s: clip coverage misses %s" % (name, ", ".join(missing)))
 
 
+# Projection scale-back
+
+def scaled_back_saturation(tones, config):
+    """Return the signs (+1, -1) with which a reserved tone's forward output saturates in G = sat16(F x 2^d)."""
+    trace = []
+    papr_model.process_symbol(tones, config, trace)
+    shift = 10 - papr_model.noise_shift(config.threshold)
+    signs = set()
+    for _, name, spectrum in trace:
+        if name != "forward 512" or shift < 0:
+            continue
+        for tone in range(papr_model.TONES):
+            if not config.reserved(tone):
+                continue
+            for value in spectrum[papr_model.bin_of_tone(tone)]:
+                raised = value << shift
+                if raised > 32767:
+                    signs.add(1)
+                elif raised < -32768:
+                    signs.add(-1)
+    return signs
+
+
+# Cases whose projections must saturate the scale-back both ways on a reserved tone
+SCALE_BACK_CASES = ("saturation",)
+
+
+def check_scale_back(name, sets, symbols):
+    all_sets = [DEFAULTS] + list(sets)
+    signs = set()
+    for tones, set_index in symbols:
+        signs |= scaled_back_saturation(tones, model_config(all_sets[set_index]))
+    ways = [way for sign, way in ((1, "upwards"), (-1, "downwards")) if sign in signs]
+    print("%s: the scale-back saturates %s" % (name, " and ".join(ways) or "nowhere"))
+    if signs != {1, -1}:
+        raise SystemExit("%s: the scale-back of the forward output must saturate both ways on a reserved tone" % name)
+
+
 # Cases
 
 def build_cases():
@@ -364,7 +425,13 @@ def build_cases():
     rng = random.Random(1011)
     reserved = spread_tones(rng, 16)
     saturating = dict(threshold=120, step=0x4000, spill_cap=0x0800, iterations=1, mask=mask_of(reserved))
-    cases["saturation"] = ([saturating], [(comb_symbol(rng, 0.99), 1)])
+
+    # At A = 128 the forward output is scaled back by 2^5, and the pulse train drives it past full
+    # scale at tone 0, downwards in I and upwards in Q. Tone 0 is reserved and STEP is 0x7FFF, so
+    # the saturated value reaches the output.
+    scaled_back = dict(threshold=128, step=0x7FFF, spill_cap=0x0400, iterations=1, mask=mask_of([0] + reserved))
+    cases["saturation"] = ([saturating, scaled_back], [(comb_symbol(rng, 0.99), 1),
+                                                       (pulse_train_symbol(rng, 128), 2)], [(1, 1)])
 
     rng = random.Random(1012)
     reserved = spread_tones(rng, 16)
@@ -446,6 +513,8 @@ def write_case(name, sets, symbols, contrasts=()):
     # Check what the clip passes see
     if name in CLIP_COVERAGE_CASES:
         check_clip_coverage(name, sets, symbols)
+    if name in SCALE_BACK_CASES:
+        check_scale_back(name, sets, symbols)
 
     write_lines(os.path.join(folder, "input.hex"), name, "Input beats, 128 a symbol", inputs)
     write_lines(os.path.join(folder, "expected.hex"), name, "Expected output beats, 128 a symbol", outputs)

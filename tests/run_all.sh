@@ -45,7 +45,7 @@ step unit_interface bash tests/unit/interface/run_tests.sh
 
 # Bench and mutants on the RTL
 step signoff_function verdict build/ci/signoff_function \
-  signoff run signoff/papr.toml --only lock,design,bench,mutants --out build/signoff/ci-function
+  signoff run signoff/papr.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
 # Pass latencies and register file depths
 step latency bash tests/latency/run.sh
