@@ -29,7 +29,7 @@ STAMPS = $(BUILD)/stamps
 OPENROAD = openroad -no_init -exit
 LIB = flow/lib/common.tcl $(FLOW_BLOCK)/setup.tcl
 
-.PHONY: all synth floorplan pdn gplace place scan cts grt route final gds checks signoff ci test clean FORCE
+.PHONY: all synth floorplan pdn gplace place scan cts grt route eco final gds checks signoff ci test clean FORCE
 all: place
 
 synth: $(BUILD)/1_synth.v
@@ -182,8 +182,16 @@ $(STAMPS)/route: $(ROUTE_IN) FORCE
 $(BUILD)/5_2_route.odb: $(STAMPS)/route
 	$(call run,5_2_route,$(OPENROAD) flow/lib/route.tcl)
 
+# ECO on the routed database, with routed parasitics at SS and FF
+ECO_IN = flow/lib/eco.tcl $(FLOW_BLOCK)/eco.tcl $(FLOW_BLOCK)/route.tcl $(LIB) $(SDC_ALL) $(BUILD)/5_2_route.odb
+$(STAMPS)/eco: $(ECO_IN) FORCE
+	$(call stamp,$(ECO_IN),threads=$(THREADS))
+
+$(BUILD)/5_3_eco.odb: $(STAMPS)/eco
+	$(call run,5_3_eco,$(OPENROAD) flow/lib/eco.tcl)
+
 # Final database, DEF, netlist and the flow's own extraction
-FINAL_IN = flow/lib/final.tcl $(FLOW_BLOCK)/route.tcl $(LIB) $(SDC_ALL) $(BUILD)/5_2_route.odb
+FINAL_IN = flow/lib/final.tcl $(FLOW_BLOCK)/route.tcl $(LIB) $(SDC_ALL) $(BUILD)/5_3_eco.odb
 $(STAMPS)/final: $(FINAL_IN) FORCE
 	$(call stamp,$(FINAL_IN),threads=$(THREADS))
 
@@ -204,6 +212,7 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/lib/stream_gds.py
 cts: $(BUILD)/4_2_repair.odb
 grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
+eco: $(BUILD)/5_3_eco.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 

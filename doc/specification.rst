@@ -547,3 +547,39 @@ clipper and the projector) and every register file entry has an ICG cell
 behind ``papr_clock_gate``, with ``scan_en`` as its test enable. Full scan
 replaces every flop by a scan flop. The scan ports are in the RTL, and the
 scan outputs are tied low until the chains are stitched.
+
+Floorplan and outline
+---------------------
+
+The outline was fixed at RTL freeze (RTL of commit 7fcef94) and is the
+block's LEF outline for chip integration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 178.848 x 111.780 um (1.60:1), 19,992 um2
+   * - Core
+     - 2.160 to 176.688 um in x, 2.160 to 109.620 um in y, 18,755 um2
+   * - Macro area in the core
+     - 4,254 um2
+   * - Standard-cell utilization at the floorplan
+     - 55.9% of the core less the macros (cells and taps)
+   * - Signal layers
+     - M2 to M7 (M1 carries the rails)
+   * - Supply pins
+     - M9 straps, VDD and VSS alternating, one of each rail every 24 um
+
+The long side runs west to east along the data flow. The grid macros
+``u_grid0`` (mirrored) and ``u_grid1`` stand flush with the south-west and
+south-east core corners with their pins facing inward. The input pair
+``u_input0`` and ``u_input1`` and the correction pair ``u_corr0`` and
+``u_corr1`` stand flush with the north core edge, each pair facing across
+its stream buffer. The input stream pins are on the west edge, the output
+stream pins on the east edge, the AXI4-Lite, clock and reset pins on the
+north edge and the scan pins on the south edge. The core is sized from the
+synthesized cell area at 56% utilization. Clock trees, hold buffers and
+repair then raise the figure, and a change that adds cells must fit inside
+the same outline.

@@ -3,7 +3,10 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join $::env(FLOW_BLOCK) route.tcl]
 
-flow_load 5_2_route
+# Time with the built trees
+# The port budgets in the SDC follow the mean clock arrival once the tree is built.
+set ::clock_tree_built 1
+flow_load 5_3_eco
 set_propagated_clock [all_clocks]
 global_connect
 

@@ -1,4 +1,8 @@
-# Vasteras-PAPR ECO
+# Vasteras-PAPR ECO on the routed database
 
-# No stage sources this file yet. Changes to a frozen database go here as commands on that
-# database, so that the frozen scripts stay as they are.
+# Margins
+# The flow's extraction reads within a few ps of sign-off's, so the ECO repairs to small margins.
+# Hold keeps the 4 to 6 ps that a block loses inside a flat top.
+set eco_setup_margin_ps 5
+set eco_hold_margin_ps 6
+set eco_max_utilization 0.75

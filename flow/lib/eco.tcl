@@ -1,0 +1,122 @@
+# ECO stage on the routed database
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join $::env(FLOW_BLOCK) route.tcl]
+source [file join $::env(FLOW_BLOCK) eco.tcl]
+
+# Read both corners
+# SS times setup and FF hold, each with the routed parasitics.
+define_corners ss ff
+foreach file [lef_files] {
+    read_lef $file
+}
+suppress_message STA 1212
+suppress_message STA 1140
+foreach corner {SS FF} {
+    set ::corner $corner
+    foreach file [concat [liberty_files $vt_base] [liberty_files $vt_fast] [macro_liberty_files]] {
+        read_liberty -corner [string tolower $corner] $file
+    }
+}
+# Time with the built trees
+# The port budgets in the SDC follow the mean clock arrival once the tree is built.
+set ::clock_tree_built 1
+set ::corner SS
+read_db [file join $build_dir 5_2_route.odb]
+flow_read_sdc
+flow_set_rc
+flow_dont_use
+flow_dont_use_fast 1
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Extract the routed wires
+# The SPEF is written and read for each corner, because one extraction would serve only the first.
+proc extract_routed {} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file [file join $::platform_dir $::extraction_rules]
+    set spef [file join $::build_dir 5_3_eco.spef]
+    write_spef $spef
+    foreach corner {ss ff} {
+        read_spef -corner $corner $spef
+    }
+}
+
+# Give worst slack of one kind at one corner
+proc corner_slack {delay corner} {
+    set slack 1e30
+    foreach path [find_timing_paths -path_delay $delay -scenes $corner -sort_by_slack -group_path_count 1] {
+        set slack [expr {min($slack, [get_property $path slack])}]
+    }
+    return $slack
+}
+
+# Print a row of ECO figures
+proc report_eco {title} {
+    set line [format "FLOW %-14s setup SS %7.1f ps, hold FF %7.1f ps, hold SS %7.1f ps, cells %6d" $title \
+        [corner_slack max ss] [corner_slack min ff] [corner_slack min ss] [llength [$::block getInsts]]]
+    puts $line
+    set report [open [file join $::report_dir eco.txt] a]
+    puts $report $line
+    close $report
+}
+
+# Note each net's pins and their places
+proc net_signatures {} {
+    set signatures {}
+    foreach net [$::block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[$inst getOrient]
+        }
+        dict set signatures [$net getName] [lsort $pins]
+    }
+    return $signatures
+}
+
+file delete [file join $report_dir eco.txt]
+extract_routed
+report_eco "Routed"
+set before [net_signatures]
+
+# Repair with the routed parasitics
+# Fill is taken out so that new and resized cells find room, and put back once they are legal.
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin $eco_setup_margin_ps -max_utilization [expr {100 * $eco_max_utilization}]
+repair_timing -hold -hold_margin $eco_hold_margin_ps -max_utilization [expr {100 * $eco_max_utilization}]
+detailed_placement
+check_placement -verbose -report_file_name [file join $report_dir eco_check.rpt]
+
+# Take the wires off every net whose pins changed or moved
+set after [net_signatures]
+set touched 0
+dict for {name pins} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr touched
+    }
+}
+puts "FLOW ECO nets rerouted: $touched"
+global_route -end_incremental
+
+# Route the touched nets and fill again
+# With nothing touched the routing stands as it was, and only the fill goes back.
+filler_placement $fill_cells
+global_connect
+if {$touched} {
+    detailed_route \
+        -output_drc [file join $report_dir eco_drc.rpt] \
+        -verbose 1
+}
+flow_save 5_3_eco
+
+extract_routed
+report_eco "ECO"
