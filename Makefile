@@ -223,6 +223,9 @@ checks: $(BUILD)/reports/checks_3_3_dplace.ok
 signoff: $(BUILD)/6_final.gds
 	BUILD=$(BUILD) bash scripts/signoff.sh $(SIGNOFF_ARGS)
 
+# Hand-off views
+include flow/views.mk
+
 # Project test suite, as CI runs it
 test:
 	bash tests/run_all.sh

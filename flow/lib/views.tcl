@@ -1,0 +1,273 @@
+# Hand-off views
+
+source [file join [file dirname [info script]] common.tcl]
+
+set step $::env(VIEWS_STEP)
+set views_dir [file join $build_dir views]
+file mkdir $views_dir
+set final_db [file join $build_dir 6_final.odb]
+if {![file exists $final_db]} {
+    flow_fail "no $final_db"
+}
+puts "Views: step $step from $final_db"
+
+# Read parasitics from the SPEF, or estimate them from the global route
+# The SPEF is read for every corner of the session, because the extraction rules hold one corner.
+proc views_read_parasitics {corners} {
+    set spef [expr {[info exists ::env(VIEWS_SPEF)] ? $::env(VIEWS_SPEF) : ""}]
+    if {$spef eq ""} {
+        if {![grt::have_routes]} {
+            flow_fail "no SPEF given and the database holds no global routes"
+        }
+        flow_set_rc
+        estimate_parasitics -global_routing
+        puts "Views: parasitics estimated from the global route"
+        return "estimated from the global route (development only)"
+    }
+    if {![file exists $spef]} {
+        flow_fail "no SPEF $spef"
+    }
+    if {[llength $corners]} {
+        foreach corner $corners {
+            read_spef -corner $corner $spef
+        }
+    } else {
+        read_spef $spef
+    }
+    puts "Views: parasitics from $spef"
+    return "[file tail $spef] (OpenRCX, $::extraction_rules)"
+}
+
+# Read the constraints of a mode against the built clock tree
+proc views_read_sdc {sdc} {
+    set ::clock_tree_built 1
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+}
+
+source [file join $::env(FLOW_BLOCK) route.tcl]
+
+switch $step {
+    abstract {
+        flow_read_libraries
+        read_db $final_db
+        set block [ord::get_db_block]
+
+        # Write the abstract
+        # Every layer from M1 to M9 is obstructed over the whole block, with the signal pins on its
+        # edges and the supply pins on the M9 straps.
+        write_abstract_lef -bloat_occupied_layers [file join $views_dir $design.lef]
+        puts "Views: wrote $design.lef"
+
+        # Write the netlist without taps, fill and decaps
+        set physical {}
+        foreach library [[ord::get_db] getLibs] {
+            foreach master [$library getMasters] {
+                if {[$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+                    lappend physical [$master getName]
+                }
+            }
+        }
+        write_verilog -remove_cells $physical [file join $views_dir $design.v]
+
+        # Count what the netlist must hold
+        set total 0
+        set removed 0
+        foreach inst [$block getInsts] {
+            incr total
+            if {[[$inst getMaster] getName] in $physical} {
+                incr removed
+            }
+        }
+        set counts [open [file join $report_dir views_counts.txt] w]
+        puts $counts "database_instances $total"
+        puts $counts "physical_instances $removed"
+        puts $counts "netlist_instances [expr {$total - $removed}]"
+        set die [$block getDieArea]
+        set to_nm [expr {1000.0 / [$block getDbUnitsPerMicron]}]
+        puts $counts "die_width_nm [expr {round([$die dx] * $to_nm)}]"
+        puts $counts "die_height_nm [expr {round([$die dy] * $to_nm)}]"
+        close $counts
+        set ports [open [file join $report_dir views_ports.txt] w]
+        foreach bterm [$block getBTerms] {
+            puts $ports "[$bterm getName] [$bterm getSigType] [$bterm getIoType]"
+        }
+        close $ports
+        puts "FLOW views netlist: $total instances in the database, $removed physical only, [expr {$total - $removed}] written"
+    }
+
+    extract {
+        flow_read_libraries
+        read_db $final_db
+
+        # Refuse a database without detailed routes
+        # Extraction of unrouted nets gives an empty SPEF without an error.
+        set routed 0
+        foreach net [[ord::get_db_block] getNets] {
+            if {[$net getWire] ne "NULL"} {
+                incr routed
+            }
+        }
+        if {$routed == 0} {
+            flow_fail "6_final.odb holds no detailed routes"
+        }
+        puts "Views: $routed routed nets"
+
+        # Extract the routed nets
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file [file join $platform_dir $extraction_rules]
+        write_spef [file join $views_dir $design.spef]
+        puts "FLOW views SPEF: $routed nets extracted with $extraction_rules"
+    }
+
+    constraints {
+        # Read both corners
+        # The port budgets refer to the register nearest the mean clock arrival, which is chosen
+        # here once for SS and FF together and written into the flat file by name.
+        define_corners ss ff
+        suppress_message STA 1212
+        suppress_message STA 1140
+        foreach file [lef_files] {
+            read_lef $file
+        }
+        foreach corner {SS FF} {
+            foreach file [concat [liberty_files $vt_base] [liberty_files $vt_fast] [macro_liberty_files]] {
+                read_liberty -corner [string tolower $corner] $file
+            }
+        }
+        read_db $final_db
+        views_read_parasitics {ss ff}
+
+        # Flatten the constraints of the mode
+        set mode $::env(VIEWS_MODE)
+        set sdc $::env(VIEWS_SDC)
+        views_read_sdc $sdc
+        set flat [file join $views_dir ${design}_$mode.sdc]
+        write_sdc -no_timestamp $flat.body
+        set handle [open $flat.body]
+        set body [read $handle]
+        close $handle
+        file delete $flat.body
+        if {[regexp -line {^\s*source\s} $body]} {
+            flow_fail "the flat constraints still source a file"
+        }
+        set handle [open $flat w]
+        puts $handle "# Vasteras-PAPR $mode mode, flattened from [file tail $sdc]"
+        puts -nonewline $handle $body
+        close $handle
+        set references [regexp -all -- {-reference_pin} $body]
+        puts "FLOW views SDC $mode: [llength [split $body \n]] lines, $references budgets against a reference pin"
+    }
+
+    model {
+        set corner $::env(VIEWS_CORNER)
+
+        # Read the libraries of this corner alone
+        set ::corner $corner
+        flow_read_libraries
+        read_db $final_db
+        set parasitics [views_read_parasitics {}]
+
+        # Read the functional constraints without input drivers
+        # write_timing_model counts the driving cell of clk_core into every arc, so the constraints
+        # as read are written out once to make sure that they set none.
+        views_read_sdc $::env(VIEWS_SDC)
+        set written [file join $report_dir views_model_$corner.sdc]
+        write_sdc -no_timestamp $written
+        set handle [open $written]
+        set drivers [regexp -all -line {^set_driving_cell } [read $handle]]
+        close $handle
+        if {$drivers} {
+            flow_fail "[file tail $::env(VIEWS_SDC)] sets $drivers driving cells"
+        }
+
+        # Find the port arcs that start or end at an SRAM
+        set clock_ports {}
+        foreach clock [all_clocks] {
+            foreach source [get_property $clock sources] {
+                lappend clock_ports [get_full_name $source]
+            }
+        }
+        set sram_ports {}
+        foreach port [get_ports -filter "direction == input"] {
+            set name [get_full_name $port]
+            if {$name in $clock_ports} {
+                continue
+            }
+            foreach pin [get_fanout -from $port -endpoints_only -flat] {
+                if {[get_property [get_cells -of_objects $pin] ref_name] in $macro_masters} {
+                    lappend sram_ports [regsub {\[\d+\]$} $name {[*]}]
+                    break
+                }
+            }
+        }
+        foreach port [get_ports -filter "direction == output"] {
+            foreach pin [get_fanin -to $port -startpoints_only -flat] {
+                if {[get_property [get_cells -of_objects $pin] ref_name] in $macro_masters} {
+                    lappend sram_ports [regsub {\[\d+\]$} [get_full_name $port] {[*]}]
+                    break
+                }
+            }
+        }
+        set sram_ports [lsort -unique $sram_ports]
+        puts "Views: ports with SRAM arcs: [expr {[llength $sram_ports] ? $sram_ports : "none"}]"
+
+        # Write the model
+        set library [file join $views_dir ${design}_$corner.lib]
+        write_timing_model -library_name ${design}_$corner -cell_name $design $library.raw
+        set handle [open $library.raw]
+        set text [read $handle]
+        close $handle
+        file delete $library.raw
+
+        # Turn the supply ports into supply pins
+        # The database's VDD and VSS terminals come out as signal inputs, which would leave them
+        # unconnected in a chip netlist that has no supply nets.
+        if {![regexp {nom_voltage\s*:\s*([0-9.]+)} $text -> voltage]} {
+            flow_fail "no nom_voltage in the timing model"
+        }
+        if {![regexp {nom_temperature\s*:\s*([0-9.-]+)} $text -> temperature]} {
+            flow_fail "no nom_temperature in the timing model"
+        }
+        foreach {net type} {VDD primary_power VSS primary_ground} {
+            set pattern "pin\\(\"$net\"\\) \{\\s*direction : input;\\s*capacitance : 0\\.0+;\\s*\}"
+            set supply "pg_pin(\"$net\") \{\n      voltage_name : $net;\n      pg_type : $type;\n    \}"
+            if {[regsub $pattern $text $supply text] != 1} {
+                flow_fail "no supply port $net in the timing model"
+            }
+        }
+        set maps "  voltage_map (VDD, $voltage);\n  voltage_map (VSS, 0.0);\n"
+        if {[regsub {(\n\s*nom_voltage\s*:[^\n]*\n)} $text "\\1$maps" text] != 1} {
+            flow_fail "no place for the voltage maps in the timing model"
+        }
+
+        # Record what the model rests on
+        if {$corner eq "TT"} {
+            set sram_note "The fakeram SRAM views are typical, the corner of this model."
+        } elseif {[llength $sram_ports]} {
+            set sram_note "Estimate: the arcs of [join $sram_ports {, }] start or end at an SRAM and rest on the typical-only fakeram views."
+        } else {
+            set sram_note "Estimate: no port arc starts or ends at an SRAM, but the clock tree latencies include SRAM clock pin loads from the typical-only fakeram views."
+        }
+        set summary [format "Functional mode at %s (%g V, %g C), parasitics %s." $corner $voltage $temperature $parasitics]
+        set header [join [list \
+            "/* Vasteras-PAPR timing model" \
+            " * $summary" \
+            " * Clocks are propagated and the inputs have no driving cell." \
+            " * Delays and checks are nominal, without the block's derates or clock uncertainty." \
+            " * $sram_note" \
+            " */"] \n]
+        if {[regsub {comment\s*:\s*"";} $text "comment : \"$summary [string map {\" '} $sram_note]\";" text] != 1} {
+            flow_fail "no comment attribute in the timing model"
+        }
+        set handle [open $library w]
+        puts $handle $header
+        puts -nonewline $handle $text
+        close $handle
+        puts "FLOW views model $corner: [regexp -all {timing\(\)} $text] arcs, [llength $sram_ports] port groups with SRAM arcs"
+    }
+
+    default {
+        flow_fail "unknown views step $step"
+    }
+}
