@@ -42,8 +42,18 @@ model = ["tb/models/fakeram7_128x64.v"]
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
-stage = "synthesis"
-reason = "synthesis swaps every flop for its scan twin and placement stitches the chains, while the RTL ties scan_out low and leaves scan_in unread; scan_en low is functional operation"
+stage = "layout"
+reason = "synthesis swaps every flop for its scan twin with SI on its own QN, and placement stitches the chains, so the synthesized netlist and the layout differ on every SI pin; the RTL ties scan_out low and leaves scan_in unread; scan_en low is functional operation"
+
+[[allow]]
+what = "constant_output"
+names = ["cfg_bresp", "cfg_rresp"]
+reason = "every AXI4-Lite response is OKAY, as the interface description states"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_araddr[0]", "cfg_araddr[1]", "cfg_awaddr[0]", "cfg_awaddr[1]"]
+reason = "registers are 32-bit words, and address bits 1:0 are ignored, as the interface description states"
 
 [[crossing]]
 scheme = "reset"
