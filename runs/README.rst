@@ -72,7 +72,20 @@ project's own figure (cells and taps over the core less the macros).
      - not run
      - 59.9%
 
-Records: ``r01_trial.rst``, ``r02_depth16.rst``, ``r03_scan.rst`` and
-``r04_clock.rst``. The
+   * - r05
+     - r04's database, route stage
+     - detailed route, stopped
+     - 69,052
+     - 178.85 x 111.78
+     - as r04
+     - 0
+     - as r04
+     - 0
+     - 12,890 markers when stopped
+     - as r04
+     - 59.9%
+
+Records: ``r01_trial.rst``, ``r02_depth16.rst``, ``r03_scan.rst``,
+``r04_clock.rst`` and ``r05_checks.rst``. The
 placement picture of r03 is ``r03_place.png`` and its chains are listed in
 ``r03_scan_chains.rpt``.
