@@ -182,8 +182,17 @@ $(STAMPS)/route: $(ROUTE_IN) FORCE
 $(BUILD)/5_2_route.odb: $(STAMPS)/route
 	$(call run,5_2_route,$(OPENROAD) flow/lib/route.tcl)
 
+# Parasitics of the routed database
+EXTRACT_IN = flow/lib/extract.tcl $(FLOW_BLOCK)/route.tcl $(LIB) $(BUILD)/5_2_route.odb
+$(STAMPS)/extract: $(EXTRACT_IN) FORCE
+	$(call stamp,$(EXTRACT_IN),threads=$(THREADS))
+
+$(BUILD)/5_2_route.spef: $(STAMPS)/extract
+	$(call run,5_2_extract,$(OPENROAD) flow/lib/extract.tcl)
+
 # ECO on the routed database, with routed parasitics at SS and FF
-ECO_IN = flow/lib/eco.tcl $(FLOW_BLOCK)/eco.tcl $(FLOW_BLOCK)/route.tcl $(LIB) $(SDC_ALL) $(BUILD)/5_2_route.odb
+ECO_IN = flow/lib/eco.tcl $(FLOW_BLOCK)/eco.tcl $(FLOW_BLOCK)/route.tcl $(LIB) $(SDC_ALL) $(BUILD)/5_2_route.odb \
+	$(BUILD)/5_2_route.spef
 $(STAMPS)/eco: $(ECO_IN) FORCE
 	$(call stamp,$(ECO_IN),threads=$(THREADS))
 

@@ -30,13 +30,9 @@ flow_dont_use_fast 1
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Extract the routed wires
-# The SPEF is written and read for each corner, because one extraction would serve only the first.
-proc extract_routed {} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file [file join $::platform_dir $::extraction_rules]
-    set spef [file join $::build_dir 5_3_eco.spef]
-    write_spef $spef
+# Read the routed parasitics for each corner
+# One read_spef serves only the first corner.
+proc read_parasitics {spef} {
     foreach corner {ss ff} {
         read_spef -corner $corner $spef
     }
@@ -79,17 +75,38 @@ proc net_signatures {} {
 }
 
 file delete [file join $report_dir eco.txt]
-extract_routed
+read_parasitics [file join $build_dir 5_2_route.spef]
 report_eco "Routed"
 set before [net_signatures]
 
 # Repair with the routed parasitics
 # Fill is taken out so that new and resized cells find room, and put back once they are legal.
 remove_fillers
+set placed_masters {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        dict set placed_masters [$inst getName] [[$inst getMaster] getName]
+    }
+}
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin_ps -max_utilization [expr {100 * $eco_max_utilization}]
 repair_timing -hold -hold_margin $eco_hold_margin_ps -max_utilization [expr {100 * $eco_max_utilization}]
+
+# Legalize the new and resized cells alone
+# Every cell that kept its place and size is locked for the legalizer, so that only the repair's
+# cells move and the nets around them keep their wires.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed_masters $name] && [dict get $placed_masters $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose -report_file_name [file join $report_dir eco_check.rpt]
 
 # Take the wires off every net whose pins changed or moved
@@ -118,5 +135,10 @@ if {$touched} {
 }
 flow_save 5_3_eco
 
-extract_routed
+# Time the result with fresh parasitics
+# The database is saved already, so the extraction here changes nothing that is kept.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file [file join $platform_dir $extraction_rules]
+write_spef [file join $build_dir 5_3_eco.spef]
+read_parasitics [file join $build_dir 5_3_eco.spef]
 report_eco "ECO"
