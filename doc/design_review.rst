@@ -82,8 +82,11 @@ and the test or run that covers it. Bench runs are the ``+test=`` names of
      - serious
      - Every clock gate's enable is ORed with the synchronized reset of its
        domain.
-     - sign-off gate-level runs from random and all-ones starts, the
-       four-state reset simulation
+     - sign-off gate-level runs from random and all-ones starts, and the
+       four-state reset simulation ``tests/reset/run.sh``. The latter
+       judges the control outputs only, and it still passes with every
+       clock gate's enable tied low, so the gated flops rest on the
+       gate-level runs.
    * - R9
      - THRESHOLD = 1 shifts the noise by 14 and overflows, and THRESHOLD =
        0 has no exponent.
