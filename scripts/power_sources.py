@@ -14,6 +14,8 @@ except ImportError:
 
 LAYER = "M9"
 PITCH_UM = 50.0
+PAD_UM = 16.0
+PAD_STEP_UM = 4.0
 NETS = ("VDD", "VSS")
 
 
@@ -88,10 +90,16 @@ def main():
         sites = planned(core, offset)
         rectangles = straps(block, net)
         columns = columns_on_straps(sites, rectangles)
+        # Feed each bump along the strap under its pad
+        # A point source on the thin M9 would put the whole bump current through one spot, so
+        # each bump feeds its strap at points every 4 um across the 16 um pad.
         for site in sites:
             x, y = on_strap(columns[site[0]], site[1], rectangles)
-            print(f"{net}: site ({site[0]:.2f}, {site[1]:.2f}) -> {LAYER} strap at ({x:.3f}, {y:.3f})", flush=True)
-            points.append(f'["{LAYER}", {x:g}, {y:g}]')
+            offsets = [step * PAD_STEP_UM - PAD_UM / 2 for step in range(int(PAD_UM / PAD_STEP_UM) + 1)]
+            feeds = sorted({on_strap(x, y + offset, rectangles) for offset in offsets})
+            print(f"{net}: site ({site[0]:.2f}, {site[1]:.2f}) -> {LAYER} strap at x {x:.3f}, "
+                  f"y {feeds[0][1]:.3f} to {feeds[-1][1]:.3f} ({len(feeds)} points)", flush=True)
+            points.extend(f'["{LAYER}", {feed_x:g}, {feed_y:g}]' for feed_x, feed_y in feeds)
         lines.append(f"sources.{net} = [{', '.join(points)}]")
     print("\n".join(lines))
 

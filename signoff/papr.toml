@@ -70,7 +70,8 @@ says = "FAIL macros/u_grid1/place"
 needs = ["build/papr/2_1_floorplan.odb", "build/papr/3_1_gplace.odb"]
 
 # Supply entry at assumed chip bumps, about 50 um apart for each rail
-# Written by scripts/power_sources.py from the power grid database, which puts each site on an M9 strap of its rail.
+# Written by scripts/power_sources.py from the power grid database, which puts each site on an M9 strap of its rail
+# and feeds the strap at points every 4 um under a bump pad of 16 um.
 [power]
-sources.VDD = [["M9", 34.76, 5.89], ["M9", 82.76, 5.89], ["M9", 130.76, 5.89], ["M9", 34.76, 55.89], ["M9", 82.76, 55.89], ["M9", 130.76, 55.89], ["M9", 34.76, 105.89], ["M9", 82.76, 105.89], ["M9", 130.76, 105.89]]
-sources.VSS = [["M9", 56.16, 5.89], ["M9", 104.16, 5.89], ["M9", 152.16, 5.89], ["M9", 56.16, 55.89], ["M9", 104.16, 55.89], ["M9", 152.16, 55.89], ["M9", 56.16, 105.89], ["M9", 104.16, 105.89], ["M9", 152.16, 105.89]]
+sources.VDD = [["M9", 34.76, 2.151], ["M9", 34.76, 5.89], ["M9", 34.76, 9.89], ["M9", 34.76, 13.89], ["M9", 82.76, 2.151], ["M9", 82.76, 5.89], ["M9", 82.76, 9.89], ["M9", 82.76, 13.89], ["M9", 130.76, 2.151], ["M9", 130.76, 5.89], ["M9", 130.76, 9.89], ["M9", 130.76, 13.89], ["M9", 34.76, 47.89], ["M9", 34.76, 51.89], ["M9", 34.76, 55.89], ["M9", 34.76, 59.89], ["M9", 34.76, 63.89], ["M9", 82.76, 47.89], ["M9", 82.76, 51.89], ["M9", 82.76, 55.89], ["M9", 82.76, 59.89], ["M9", 82.76, 63.89], ["M9", 130.76, 47.89], ["M9", 130.76, 51.89], ["M9", 130.76, 55.89], ["M9", 130.76, 59.89], ["M9", 130.76, 63.89], ["M9", 34.76, 97.89], ["M9", 34.76, 101.89], ["M9", 34.76, 105.89], ["M9", 34.76, 109.629], ["M9", 82.76, 97.89], ["M9", 82.76, 101.89], ["M9", 82.76, 105.89], ["M9", 82.76, 109.629], ["M9", 130.76, 97.89], ["M9", 130.76, 101.89], ["M9", 130.76, 105.89], ["M9", 130.76, 109.629]]
+sources.VSS = [["M9", 56.16, 2.151], ["M9", 56.16, 5.89], ["M9", 56.16, 9.89], ["M9", 56.16, 13.89], ["M9", 104.16, 2.151], ["M9", 104.16, 5.89], ["M9", 104.16, 9.89], ["M9", 104.16, 13.89], ["M9", 152.16, 2.151], ["M9", 152.16, 5.89], ["M9", 152.16, 9.89], ["M9", 152.16, 13.89], ["M9", 56.16, 47.89], ["M9", 56.16, 51.89], ["M9", 56.16, 55.89], ["M9", 56.16, 59.89], ["M9", 56.16, 63.89], ["M9", 104.16, 47.89], ["M9", 104.16, 51.89], ["M9", 104.16, 55.89], ["M9", 104.16, 59.89], ["M9", 104.16, 63.89], ["M9", 152.16, 47.89], ["M9", 152.16, 51.89], ["M9", 152.16, 55.89], ["M9", 152.16, 59.89], ["M9", 152.16, 63.89], ["M9", 56.16, 97.89], ["M9", 56.16, 101.89], ["M9", 56.16, 105.89], ["M9", 56.16, 109.629], ["M9", 104.16, 97.89], ["M9", 104.16, 101.89], ["M9", 104.16, 105.89], ["M9", 104.16, 109.629], ["M9", 152.16, 97.89], ["M9", 152.16, 101.89], ["M9", 152.16, 105.89], ["M9", 152.16, 109.629]]

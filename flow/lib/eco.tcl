@@ -89,6 +89,11 @@ foreach inst [$block getInsts] {
     }
 }
 global_route -start_incremental
+
+# Repair slew at both corners
+# Earlier stages repaired slew with the SS libraries, whose limits are wider than FF's 320 ps, so
+# a long net can pass there and fail at FF.
+repair_design -slew_margin $eco_slew_margin_pct -max_utilization [expr {100 * $eco_max_utilization}]
 repair_timing -setup -setup_margin $eco_setup_margin_ps -max_utilization [expr {100 * $eco_max_utilization}]
 repair_timing -hold -hold_margin $eco_hold_margin_ps -max_utilization [expr {100 * $eco_max_utilization}]
 

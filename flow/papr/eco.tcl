@@ -6,3 +6,7 @@
 set eco_setup_margin_ps 5
 set eco_hold_margin_ps 6
 set eco_max_utilization 0.75
+
+# Slew
+# A margin of 5% keeps the nets that the ECO reroutes under FF's limit of 320 ps.
+set eco_slew_margin_pct 5
