@@ -28,7 +28,7 @@ grep "^scan:" "$work/netlist.log"
 
 # Model the cells
 # Combinational cells come from the Liberty of both flavours, each scan flop master from the model
-# with a delay, and taps have no pins.
+# with a delay, and taps, fill and decaps have no pins.
 echo "scan: writing cell models"
 libraries=("$platform"/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_{LVT,SLVT}_SS_nldm_*.lib*)
 yosys -q -p "read_liberty -ignore_miss_func ${libraries[*]}; write_verilog -noattr $work/cells.v"
@@ -37,7 +37,9 @@ yosys -q -p "read_liberty -ignore_miss_func ${libraries[*]}; write_verilog -noat
   for master in $(grep -o -E '^ *SDFH[A-Za-z0-9_]+' "$work/netlist.v" | sort -u); do
     sed "s/SCAN_FLOP/$master/" tests/scan/scan_flop.v
   done
-  echo 'module TAPCELL_ASAP7_75t_L; endmodule'
+  for master in $(grep -o -E '^ *(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]+' "$work/netlist.v" | sort -u); do
+    echo "module $master; endmodule"
+  done
 } > "$work/flops.v"
 
 # Read lengths and polarities from the chain description
