@@ -7,8 +7,8 @@ view = pya.LayoutView()
 view.load_layout(gds, True)
 view.max_hier()
 view.load_layer_props(lyp)
-# M2 to M7 are GDS layers 20 to 70, and the cell outlines 100. M8 and M9 would hide the rest.
-shown = {"20/0", "30/0", "40/0", "50/0", "60/0", "70/0", "100/0", "235/0"}
+# M2 to M7 are GDS layers 20 to 70. M8 and M9 would hide the rest, and so would the cell outlines.
+shown = {"20/0", "30/0", "40/0", "50/0", "60/0", "70/0"}
 iterator = view.begin_layers()
 while not iterator.at_end():
     layer = iterator.current()
@@ -19,8 +19,9 @@ while not iterator.at_end():
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
-view.zoom_fit()
 size = int(width)
-box = view.box()
-view.save_image(png, size, int(size * box.height() / box.width()))
+extent = view.active_cellview().cell.dbbox()
+height = int(size * extent.height() / extent.width())
+view.zoom_box(extent)
+view.save_image(png, size, height)
 print(f"picture: wrote {png}")
