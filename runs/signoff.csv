@@ -1,0 +1,15 @@
+name,figure,value
+papr,bench_symbol_cycles,25545
+papr,cell_area_um2,8737.12
+papr,core_area_um2,18754.8
+papr,die_area_um2,19991.6
+papr,excepted_endpoints,8
+papr,exceptions,6
+papr,hold_slack_ns,0.005344
+papr,max_delays_ns,3
+papr,period_ns,1
+papr,power_mw,44.4217
+papr,setup_slack_ns,0.016861
+papr,synth_cells,63372
+papr,timed_endpoints,25162
+papr,wire_length_um,364103

@@ -16,8 +16,8 @@ edge, and the standard-cell band between them.
 
 ## Targets
 
-Figures come from run r06, a `make signoff` in a clean checkout (flow of
-commit 19027f4, RTL of commit 7fcef94), unless the row names another run.
+Figures come from run r06, a `make signoff` in a clean checkout at commit
+e62330a (RTL of commit 7fcef94), unless the row names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -25,20 +25,20 @@ commit 19027f4, RTL of commit 7fcef94), unless the row names another run.
 | Cycles a symbol, ITERATIONS = 4 | 26,000 | 25,545 | bench `workload` |
 | Throughput at REGFILE_DEPTH 16, 32, 48 | equal | 25,545 at each | `tests/latency/run.sh` |
 | Butterfly, clip, projection pass latency | 12, 18, 18 | 11 (12 from word A to B'), 14, 15 | `tests/latency/run.sh` |
-| clk_core and clk_cfg setup at SS, every mode | 0 | +17.4 ps, TNS 0 | sign-off slack, r06 |
-| Hold at FF and SS, every mode | 0 | +5.4 ps at FF, +16.7 ps at SS | sign-off slack, r06 |
-| Register file ports, setup SS and hold FF | 0 | worst +14.4 ps (hold FF, write port 5); setup +195.7 ps or more | `scripts/regfile_ports.sh`, r06 |
-| Insertion match of the two trees | about 20 ps | 18.5 ps at SS, 18.6 ps at FF | `scripts/clock_report.sh`, r06 |
-| SRAM clock lead on the register tree | about 50 ps | 41.7 to 52.9 ps at SS, 23 to 36 ps at FF | `scripts/clock_report.sh`, r06 |
-| Port registers from their clock's mean | 30 ps | 19.3 ps | sign-off clocks, r06 |
-| Slew, capacitance, port buffers | Liberty's limits | 18 pins of one net over at FF (333.7 ps against 320) before the slew ECO; the repaired database is r06's second ECO | sign-off electrical |
+| clk_core and clk_cfg setup at SS, every mode | 0 | +16.9 ps, TNS 0 | sign-off slack, r06 |
+| Hold at FF and SS, every mode | 0 | +5.3 ps at FF, +16.2 ps at SS | sign-off slack, r06 |
+| Register file ports, setup SS and hold FF | 0 | worst +14.5 ps (hold FF); setup +195.7 ps or more | `scripts/regfile_ports.sh`, r06 |
+| Insertion match of the two trees | about 20 ps | 18.4 ps at SS | `scripts/clock_report.sh`, r06 |
+| SRAM clock lead on the register tree | about 50 ps | 41.7 ps or more at SS, 23.3 ps or more at FF | `scripts/clock_report.sh`, r06 |
+| Port registers from their clock's mean | 30 ps | 19.8 ps | sign-off clocks, r06 |
+| Slew, capacitance, port buffers | Liberty's limits | pass; the first ECO left 18 pins of one net at 333.7 ps against 320 at FF, which the ECO's slew repair fixed | sign-off electrical, r06 |
 | Static IR drop per rail, bumps 50 um apart | 3% | 2.03% VDD, 2.65% VSS with 16 um bump pads; 3.66% VSS with point bumps | sign-off ir, r06 |
 | Power on the workload (SRAMs estimated) | | 44.4 mW, of which 28.0 mW SRAM estimates | sign-off power, r06 |
 | DRC, LVS, routing | clean | 0 router markers, DRC clean (44 of 216 windows; stock markers not judged), LVS clean | sign-off, r06 |
 | Outline | 1.6:1 | 178.85 x 111.78 um (1.600), core 174.53 x 107.46 um | r06 |
 | Standard-cell utilization (core less macros) | 56% at the start | 55.9% at the floorplan, 60.7% after global route | `scripts/check_floorplan.py` |
-| Placed standard cells | about 50,000 | 69,475 routed (miss, see below) | r06 |
-| SLVT share | 35% of cells | 3 of 69,475 | `scripts/vt_mix.py`, r06 |
+| Placed standard cells | about 50,000 | 69,478 routed (miss, see below) | r06 |
+| SLVT share | 35% of cells | 3 of 69,478 | `scripts/vt_mix.py`, r06 |
 | Scan chains | 8, one clock each, clk_cfg on chain 7 | 8 chains of 738 to 752 flops, shift test passes on the final netlist | `tests/scan/run.sh` |
 | Control outputs after each reset | known | 38 of 38 checks pass | `tests/reset/run.sh`, r06 |
 | Coverage | 90% lines and branches | 99.9% lines, 99.85% branches | sign-off coverage |
@@ -47,17 +47,16 @@ commit 19027f4, RTL of commit 7fcef94), unless the row names another run.
 
 ## Status
 
-The block is not signed off. Run r06 built every stage from a clean
-checkout to GDS and ran the full sign-off in both modes at SS, TT and FF:
-26 checks passed, and two failed, electrical (one net's slew at FF) and ir
-(VSS at 3.66% with point bumps). Both are answered in the committed flow
-and configuration, by a slew repair in the ECO stage and by bump pads of
-16 um, and the ir check passes with the pads on r06's database. The second
-ECO of r06 and its sign-off were not on record when this was written, so
-both items stay in `signoff/pending`. The design is 39% over the cell goal,
-because the clipper and the two butterfly lanes must run at the rates that
-a 26,000-cycle symbol needs, and 5,579 hold buffers sit on the SRAM inputs,
-the configuration copies and the scan paths (see `runs/`).
+Run r06 built every stage from a clean checkout to GDS and ran the full
+sign-off in both modes at SS, TT and FF: SIGNOFF PASS, 28 checks passed,
+and all eight of the project's own checks passed. A first sign-off of the
+same run had failed electrical (one net's slew at FF) and ir (VSS at 3.66%
+with each bump as one point on M9); the ECO stage now repairs slew at both
+corners, and each assumed bump feeds its strap across a 16 um pad. The
+design is 39% over the cell goal, which stays in `signoff/pending`: the
+clipper and the two butterfly lanes must run at the rates that a
+26,000-cycle symbol needs, and about 5,580 hold buffers sit on the SRAM
+inputs, the configuration copies and the scan paths (see `runs/`).
 
 The RTL is frozen at commit 7fcef94, with the outline above (die 178.848 x
 111.780 um, core 18,755 um2), which `doc/specification.rst` records. From
@@ -78,7 +77,7 @@ size of the noise transform but not its resolution, and STEP below 2.0
 limits what 16 reserved tones can take in one iteration.
 
 Known weaknesses: the throughput margin is 1.75%; the insertion match of
-the two trees is 18.5 ps against about 20; the four-state reset simulation
+the two trees is 18.4 ps against about 20; the four-state reset simulation
 judges only the control outputs and also passes with every clock-gate
 enable tied low, so the gated flops rest on the gate-level runs; the IR
 figure rests on the bump pad assumption stated in `doc/integration.rst`.
