@@ -85,7 +85,22 @@ project's own figure (cells and taps over the core less the macros).
      - as r04
      - 59.9%
 
+   * - r06
+     - e62330a, RTL 7fcef94
+     - GDS and full sign-off, SIGNOFF PASS
+     - 69,478
+     - 178.85 x 111.78
+     - +16.9
+     - 0
+     - +5.3 ps at FF
+     - 0
+     - 0
+     - 8,737
+     - 60.7% after global route
+
 Records: ``r01_trial.rst``, ``r02_depth16.rst``, ``r03_scan.rst``,
-``r04_clock.rst`` and ``r05_checks.rst``. The
+``r04_clock.rst``, ``r05_checks.rst`` and ``r06_signoff.rst``, with the
+routed picture ``r06_layout.png``. ``signoff.csv`` holds the figures that
+the sign-off command recorded for r06. The
 placement picture of r03 is ``r03_place.png`` and its chains are listed in
 ``r03_scan_chains.rpt``.
