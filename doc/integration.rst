@@ -57,7 +57,10 @@ Power
 The supply pins are the M9 straps of VDD and VSS. The static IR-drop limit
 of 3% per rail is measured with the supply entering at assumed bump
 positions about 50 um apart for each rail, on the M9 straps, so the figure
-includes the spreading in M8 and M9. The chip's own grid drop adds to it,
+includes the spreading in M8 and M9. Each bump is taken as a 16 um pad
+that meets one M9 strap of its rail along 16 um, so your bumps must give at
+least that contact (run r06: 2.03% on VDD and 2.65% on VSS, against 3.66%
+on VSS with each bump as a single point). The chip's own grid drop adds to it,
 and the 3% was not split between block and chip. The SRAM power in the
 analysis is an estimate: 3.0 mW for each fakeram_256x128 and 1.2 mW for
 each fakeram7_128x64 at full rate.
