@@ -84,3 +84,8 @@ load_ff = 5
 [[goal]]
 figure = "bench_symbol_cycles"
 max = 26000
+
+# outline fixed at RTL freeze: 178.848 x 111.780 um, 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max = 19992
