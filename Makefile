@@ -55,7 +55,7 @@ define run
 	@echo "$(1): started, log in $(LOGS)/$(1).log"
 	@start=$$(date +%s); if ! $(2) > $(LOGS)/$(1).log 2>&1; then \
 		tail -n 20 $(LOGS)/$(1).log; echo "$(1): FAILED"; exit 1; fi; \
-	grep -h -e "^FLOW" -e "worst setup slack" -e "^size_core" -e "^scan_flops" -e "utilization " \
+	grep -h -e "^FLOW" -e "worst setup slack" -e "^outline" -e "^scan_flops" -e "utilization " \
 		-e "SLVT share" -e "Checks passed" -e "^scan_chains" $(LOGS)/$(1).log || true; \
 	echo "$(1): done in $$(( $$(date +%s) - start )) s"
 endef
@@ -70,18 +70,18 @@ $(BUILD)/1_synth.v: $(STAMPS)/synth
 	$(call run,1_synth,yosys -c flow/synth.tcl)
 	@cat $(BUILD)/reports/synth_cells.txt
 
-# Outline from the synthesized area
-SIZE_IN = flow/lib/size_core.py $(FLOW_BLOCK)/setup.tcl $(BUILD)/1_synth.v $(MACRO_LEFS)
-$(STAMPS)/size: $(SIZE_IN) FORCE
-	$(call stamp,$(SIZE_IN))
+# Frozen outline, checked against the synthesized area
+OUTLINE_IN = flow/lib/outline_check.py $(FLOW_BLOCK)/setup.tcl $(BUILD)/1_synth.v $(MACRO_LEFS)
+$(STAMPS)/outline: $(OUTLINE_IN) FORCE
+	$(call stamp,$(OUTLINE_IN))
 
-$(BUILD)/2_0_size.tcl: $(STAMPS)/size
-	python3 flow/lib/size_core.py --stat $(BUILD)/1_synth.json --lef $(MACRO_LEFS) \
+$(BUILD)/2_0_outline.tcl: $(STAMPS)/outline
+	python3 flow/lib/outline_check.py --stat $(BUILD)/1_synth.json --lef $(MACRO_LEFS) \
 		--settings $(FLOW_BLOCK)/setup.tcl --out $@
 
 # Floorplan
 FLOORPLAN_IN = flow/lib/floorplan.tcl $(FLOW_BLOCK)/floorplan.tcl $(LIB) $(SDC_ALL) \
-	$(BUILD)/1_synth.v $(BUILD)/2_0_size.tcl
+	$(BUILD)/1_synth.v $(BUILD)/2_0_outline.tcl
 $(STAMPS)/floorplan: $(FLOORPLAN_IN) FORCE
 	$(call stamp,$(FLOORPLAN_IN),threads=$(THREADS))
 

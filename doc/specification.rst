@@ -579,7 +579,11 @@ south-east core corners with their pins facing inward. The input pair
 ``u_corr1`` stand flush with the north core edge, each pair facing across
 its stream buffer. The input stream pins are on the west edge, the output
 stream pins on the east edge, the AXI4-Lite, clock and reset pins on the
-north edge and the scan pins on the south edge. The core is sized from the
-synthesized cell area at 56% utilization. Clock trees, hold buffers and
-repair then raise the figure, and a change that adds cells must fit inside
-the same outline.
+north edge and the scan pins on the south edge. The core was sized at freeze
+from the synthesized cell area at 56% utilization. Since then the die and
+core are fixed coordinates in the block settings, and the flow's outline
+check stops the build when the synthesized cells and taps would fill more
+than 58% of the core outside the macros (the 56% plan and the floorplan
+check's tolerance of two points). Clock trees, hold buffers and repair then
+raise the figure, and a change that adds cells must fit inside the same
+outline.

@@ -16,6 +16,9 @@ except ImportError:
 UTILIZATION_PCT = 56.0
 UTILIZATION_TOLERANCE_PCT = 2.0
 ASPECT_RATIO = 1.6
+FROZEN_DIE_UM = (0.0, 0.0, 178.848, 111.780)
+FROZEN_CORE_UM = (2.160, 2.160, 176.688, 109.620)
+OUTLINE_TOLERANCE_UM = 0.001
 ASPECT_TOLERANCE = 0.02
 HALO_UM = 1.0
 HALO_RANGE_UM = (0.5, 2.0)
@@ -143,11 +146,16 @@ def check_utilization(block):
 
 
 def check_outline(block):
-    die = block.getDieArea()
-    width, height = microns(block, die.dx()), microns(block, die.dy())
+    die = box_microns(block, block.getDieArea())
+    core = box_microns(block, block.getCoreArea())
+    width, height = die[2] - die[0], die[3] - die[1]
     aspect = width / height
     report("outline", abs(aspect / ASPECT_RATIO - 1) <= ASPECT_TOLERANCE and width > height,
            f"{width:.2f} x {height:.2f} um, aspect {aspect:.3f} (target {ASPECT_RATIO:g} within {ASPECT_TOLERANCE:.0%}, long side west to east)")
+    for name, box, frozen in (("die", die, FROZEN_DIE_UM), ("core", core, FROZEN_CORE_UM)):
+        text = " ".join(f"{value:.3f}" for value in box)
+        report(f"outline/frozen_{name}", all(abs(value - fixed) <= OUTLINE_TOLERANCE_UM for value, fixed in zip(box, frozen)),
+               f"{name} {text} um (frozen at {' '.join(f'{value:.3f}' for value in frozen)})")
 
 
 def pin_side(block, instance):

@@ -46,6 +46,11 @@ openroad -python -exit -no_splash -no_init tests/faults/move_macro.py "$PLACED_D
 expect "moved macro" 1 "FAIL macros/u_grid1/place" \
     --floorplan "$FLOORPLAN_DB" --placed "$WORK/moved_macro.odb" --settings "$SETTINGS"
 
+echo "== making a copy with the die widened"
+openroad -python -exit -no_splash -no_init tests/faults/resize_die.py "$PLACED_DB" "$WORK/wide_die.odb" 2>&1 | grep -v "^OpenROAD\|^Features\|license\|ORD-0039"
+expect "changed outline" 1 "FAIL outline/frozen_die" \
+    --floorplan "$FLOORPLAN_DB" --placed "$WORK/wide_die.odb" --settings "$SETTINGS"
+
 echo "== making settings with signals up to M8"
 sed -E 's/^(set signal_layers ).*/\1M2-M8/' "$SETTINGS" > "$WORK/wrong_layer.tcl"
 expect "signal layer above M7" 1 "FAIL settings/signal_layers" \

@@ -8,8 +8,8 @@ read_verilog [file join $build_dir 1_synth.v]
 link_design $design
 flow_read_sdc
 
-# Size the die, then place macros, rows, taps and pins
-source [file join $build_dir 2_0_size.tcl]
+# Take the frozen die, then place macros, rows, taps and pins
+source [file join $build_dir 2_0_outline.tcl]
 source [file join $::env(FLOW_BLOCK) floorplan.tcl]
 
 # Report utilization against the synthesis estimate

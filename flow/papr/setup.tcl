@@ -25,9 +25,14 @@ set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
 
 # Floorplan
-# A core margin of 2.16 um puts the core corners on the row, site and M4 track grids, so that the
-# macros flush with them sit on track.
+# The outline was fixed at RTL freeze (commit 7fcef94), sized then for 56% utilization at 1.6:1.
+# The synthesized cells and taps must still fit inside it at no more than utilization_max. A core
+# margin of 2.16 um puts the core corners on the row, site and M4 track grids, so that the macros
+# flush with them sit on track.
+set die_area {0 0 178.848 111.780}
+set core_area {2.160 2.160 176.688 109.620}
 set utilization 0.56
+set utilization_max 0.58
 set aspect_ratio 1.6
 set core_margin 2.16
 set macro_halo 1.0
