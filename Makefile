@@ -29,7 +29,7 @@ STAMPS = $(BUILD)/stamps
 OPENROAD = openroad -no_init -exit
 LIB = flow/lib/common.tcl $(FLOW_BLOCK)/setup.tcl
 
-.PHONY: all synth floorplan pdn gplace place scan cts grt route eco final gds checks signoff ci test clean FORCE
+.PHONY: all synth floorplan pdn gplace place scan cts grt route eco final gds units checks signoff ci test clean FORCE
 all: place
 
 synth: $(BUILD)/1_synth.v
@@ -145,7 +145,7 @@ $(BUILD)/reports/checks_%.ok: $(STAMPS)/checks_%
 	@touch $@
 
 # Scan stitching
-SCAN_IN = flow/lib/scan_stitch.tcl $(FLOW_BLOCK)/scan.tcl $(LIB) $(SDC_ALL) $(BUILD)/3_3_dplace.odb
+SCAN_IN = flow/lib/scan_stitch.tcl flow/lib/scan_chains.tcl $(FLOW_BLOCK)/scan.tcl $(LIB) $(SDC_ALL) $(BUILD)/3_3_dplace.odb
 $(STAMPS)/scan: $(SCAN_IN) FORCE
 	$(call stamp,$(SCAN_IN),threads=$(THREADS))
 
@@ -157,13 +157,13 @@ scan: $(BUILD)/3_5_scan.odb $(BUILD)/reports/checks_3_5_scan.ok
 	bash tests/scan/run.sh $(BUILD)/3_5_scan.odb
 
 # Clock trees and repair at SS and FF
-CTS_IN = flow/lib/cts.tcl $(FLOW_BLOCK)/clock.tcl $(LIB) $(SDC_ALL) $(BUILD)/3_5_scan.odb
+CTS_IN = flow/lib/cts.tcl $(FLOW_BLOCK)/clock.tcl flow/lib/scan_chains.tcl $(FLOW_BLOCK)/scan.tcl $(LIB) $(SDC_ALL) $(BUILD)/3_5_scan.odb
 $(STAMPS)/cts: $(CTS_IN) FORCE
 	$(call stamp,$(CTS_IN),threads=$(THREADS))
 
 $(BUILD)/4_2_repair.odb: $(STAMPS)/cts
 	$(call run,4_cts,CTS_STEP=tree $(OPENROAD) flow/lib/cts.tcl)
-	@cat $(BUILD)/reports/cts.txt
+	@cat $(BUILD)/reports/cts.txt $(BUILD)/reports/scan_chains_tree.rpt
 
 # Global route
 GRT_IN = flow/lib/cts.tcl $(FLOW_BLOCK)/clock.tcl $(LIB) $(SDC_ALL) $(BUILD)/4_2_repair.odb
@@ -218,6 +218,22 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/lib/stream_gds.py
 		-rd top=$(DESIGN) -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd allow_empty='fakeram.*' \
 		-rd lefs="$(STREAM_LEFS)" -rd gds="$(STREAM_GDS)")
 
+# Pictures by unit, cell table and hold buffers by class
+UNITS_IN = flow/lib/unit_picture.py flow/lib/cell_units.py scripts/cell_table.py scripts/hold_classes.py \
+	$(BUILD)/1_synth.v $(BUILD)/3_3_dplace.odb $(BUILD)/6_final.odb
+$(STAMPS)/units: $(UNITS_IN) FORCE
+	$(call stamp,$(UNITS_IN))
+
+$(BUILD)/reports/units_placed.png $(BUILD)/reports/units_routed.png $(BUILD)/reports/cell_table.txt \
+		$(BUILD)/reports/hold_classes.txt &: $(STAMPS)/units
+	$(call run,6_units_placed,python3 flow/lib/unit_picture.py $(BUILD)/3_3_dplace.odb $(BUILD)/reports/units_placed.png)
+	$(call run,6_units_routed,python3 flow/lib/unit_picture.py $(BUILD)/6_final.odb $(BUILD)/reports/units_routed.png)
+	python3 scripts/cell_table.py $(BUILD)/6_final.odb > $(BUILD)/reports/cell_table.txt
+	python3 scripts/hold_classes.py $(BUILD)/6_final.odb > $(BUILD)/reports/hold_classes.txt
+	@cat $(BUILD)/reports/cell_table.txt $(BUILD)/reports/hold_classes.txt
+
+units: $(BUILD)/reports/units_routed.png
+
 cts: $(BUILD)/4_2_repair.odb
 grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
@@ -229,7 +245,7 @@ checks: $(BUILD)/reports/checks_3_3_dplace.ok
 
 # Sign-off: every stage to GDS, the sign-off command and the project's own checks
 # SIGNOFF_ARGS passes options such as --record to the command.
-signoff: $(BUILD)/6_final.gds
+signoff: $(BUILD)/6_final.gds $(BUILD)/reports/units_routed.png
 	BUILD=$(BUILD) bash scripts/signoff.sh $(SIGNOFF_ARGS)
 
 # Hand-off views

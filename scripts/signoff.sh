@@ -38,7 +38,7 @@ verdict() {
   grep -q -E "^SIGNOFF (PASS|OPEN)" "$logs/command.log"
 }
 
-for file in "$build/6_final.odb" "$build/6_final.spef" "$build/6_final.gds" "$build/2_1_floorplan.odb" "$reports/scan_chains.rpt"; do
+for file in "$build/6_final.odb" "$build/6_final.spef" "$build/6_final.gds" "$build/2_1_floorplan.odb" "$reports/scan_chains_tree.rpt"; do
   [ -f "$file" ] || { echo "signoff: $file is missing, build it with make gds"; exit 1; }
 done
 
@@ -46,7 +46,7 @@ done
 step command verdict "$@"
 
 # Own checks on the final database
-step scan_shift bash tests/scan/run.sh "$build/6_final.odb" "$reports/scan_chains.rpt"
+step scan_shift bash tests/scan/run.sh "$build/6_final.odb" "$reports/scan_chains_tree.rpt"
 step reset bash tests/reset/run.sh "$build/6_final.odb"
 step floorplan python3 scripts/check_floorplan.py --floorplan "$build/2_1_floorplan.odb" --placed "$build/6_final.odb"
 step vt_mix python3 scripts/vt_mix.py "$build/6_final.odb"

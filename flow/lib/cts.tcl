@@ -292,6 +292,152 @@ clock_tree_synthesis \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Give the one load pin of a net, or "" for a net with several loads or a port
+proc single_load {net} {
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+        return ""
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return [expr {[llength $loads] == 1 ? [lindex $loads 0] : ""}]
+}
+
+# Find the delay chain at the root of clk_core
+# Each load of the port net starts a run of buffers that each drive one buffer. The run of two or
+# more ends at the register tree's root, and the load without one roots the gate tree.
+set chain {}
+set register_root ""
+set gate_root ""
+foreach iterm [$core_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+        continue
+    }
+    set run {}
+    set inst [$iterm getInst]
+    while {[string match BUF* [[$inst getMaster] getName]]} {
+        set next [single_load [[$inst findITerm Y] getNet]]
+        if {$next eq "" || ![string match BUF* [[[$next getInst] getMaster] getName]]} {
+            break
+        }
+        lappend run $inst
+        set inst [$next getInst]
+    }
+    if {[llength $run] >= 2} {
+        set chain $run
+        set register_root $inst
+    } else {
+        set gate_root $inst
+    }
+}
+
+# Hang the register tree on the gate tree
+# The tree builder splits clk_core at the port into a tree for the gates and a tree for the free
+# registers behind the delay chain, so paths between the two share no clock path and get no
+# common-path credit. The chain is removed, and the register tree's root is fed from a tap on the
+# deepest gate-tree net that reaches it in time, with delay buffers making up the rest.
+if {$register_root ne "" && $gate_root ne ""} {
+    set root_pin [get_pins [$register_root getName]/A]
+    set root_target [pin_arrival $root_pin ss]
+    lassign [$register_root getLocation] root_x root_y
+    set candidates {}
+    set queue [list [[$gate_root findITerm Y] getNet]]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set driver_term ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver_term $term
+            } elseif {[string match BUF* [[[$term getInst] getMaster] getName]]
+                      && ![string match regfile_clock_root* [[$term getInst] getName]]
+                      && ![string match branch_delay* [[$term getInst] getName]]} {
+                lappend queue [[[$term getInst] findITerm Y] getNet]
+            }
+        }
+        lassign [$driver_term getAvgXY] found x y
+        set distance [expr {(abs($x - $root_x) + abs($y - $root_y)) / double($dbu)}]
+        set arrival [pin_arrival [get_pins [[$driver_term getInst] getName]/Y] ss]
+        lappend candidates [list $net $arrival $distance $x $y]
+    }
+    set chain_nets {}
+    foreach inst $chain {
+        lappend chain_nets [[$inst findITerm Y] getNet]
+    }
+    foreach inst $chain {
+        odb::dbInst_destroy $inst
+    }
+    foreach net $chain_nets {
+        odb::dbNet_destroy $net
+    }
+    puts [format "Removed the %d-buffer delay chain ahead of %s, whose input arrived at %.1f ps at SS" \
+        [llength $chain] [$register_root getName] $root_target]
+
+    # Try taps from the deepest in-time net upwards
+    set tap [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] register_tree_tap]
+    set tap_net [odb::dbNet_create $block register_tree_tap_net]
+    $tap_net setSigType CLOCK
+    [$tap findITerm Y] connect $tap_net
+    [$register_root findITerm A] connect $tap_net
+    set stage_delay 25.0
+    set tried {}
+    set miss ""
+    for {set try 0} {$try < 6} {incr try} {
+        set choice ""
+        set choice_cost 1e30
+        foreach candidate $candidates {
+            lassign $candidate net arrival distance
+            set estimate [expr {$arrival + $stage_delay + 0.2 * $distance}]
+            if {$net in $tried || $estimate > $root_target + $register_tree_tolerance_ps} {
+                continue
+            }
+            set cost [expr {$root_target - $estimate + 0.3 * $distance}]
+            if {$cost < $choice_cost} {
+                set choice $candidate
+                set choice_cost $cost
+            }
+        }
+        if {$choice eq ""} {
+            break
+        }
+        lassign $choice net arrival distance x y
+        lappend tried $net
+        [$tap findITerm A] disconnect
+        [$tap findITerm A] connect $net
+        $tap setLocation $x $y
+        $tap setPlacementStatus PLACED
+        estimate_parasitics -placement
+        set miss [expr {[pin_arrival $root_pin ss] - $root_target}]
+        puts [format "Register tree from %s (%.1f ps, %.0f um): %+.1f ps from the chain's arrival" [$net getName] $arrival $distance $miss]
+        if {$miss <= $register_tree_tolerance_ps} {
+            break
+        }
+        set stage_delay [expr {$root_target + $miss - $arrival - 0.2 * $distance}]
+        set miss ""
+    }
+    if {$miss eq ""} {
+        flow_fail "no gate-tree net reaches the register tree's root in time"
+    }
+    set delays 0
+    while {$miss < -$register_tree_tolerance_ps && $delays < 8} {
+        insert_buffer -buffer_cell $branch_delay_buffer -load_pins $root_pin \
+            -location [list [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]] \
+            -buffer_name register_tree_delay -net_name register_tree_delay_net
+        incr delays
+        estimate_parasitics -placement
+        set miss [expr {[pin_arrival $root_pin ss] - $root_target}]
+        puts [format "Register tree with %d delay buffers: %+.1f ps from the chain's arrival" $delays $miss]
+    }
+} else {
+    puts "No delay chain at the root of clk_core"
+}
+
 # Give the gate or subtree root that a register hangs on, or "" for a free register
 proc branch_root {pin} {
     set net [get_nets -of_objects $pin]
@@ -497,6 +643,16 @@ while {1} {
 # Legalize the tree
 detailed_placement
 check_placement -verbose -report_file_name [file join $report_dir cts_check.rpt]
+
+# Order the scan chains by clock leaf
+# Chains stitched by place change clock leaf at almost every flop, and hold repair then buffers
+# the shift paths against the skew between leaves. With the tree built, each chain takes whole
+# leaves in turn.
+source [file join $::env(FLOW_BLOCK) scan.tcl]
+set to_um [expr {1.0 / $dbu}]
+set scan_group_by leaf
+set scan_report [file join $report_dir scan_chains_tree.rpt]
+source [file join [file dirname [info script]] scan_chains.tcl]
 estimate_parasitics -placement
 report_clocks "Clock trees"
 flow_save 4_1_cts

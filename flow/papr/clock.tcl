@@ -16,6 +16,11 @@ set clock_wire_layer M5
 # Zero-Skew Routing" (Edahiro), sections 2 and 4.
 set regfile_root_buffer BUFx10_ASAP7_75t_L
 
+# Register tree root
+# The register tree's root is fed from the gate tree within this tolerance of the arrival that the
+# tree builder's delay chain gave it.
+set register_tree_tolerance_ps 6
+
 # Branch balance
 # The tree builder balances gated branches against the free flops of their clock only coarsely.
 # A branch whose registers arrive early by more than half a delay buffer at SS gets buffers in
@@ -27,8 +32,9 @@ set branch_passes 4
 # SRAM clocks
 # The tree builder would put the macros on a tree of their own. Their clock pins are detached
 # before the tree is built, and each is then hung on the register tree, about 50 ps ahead of the
-# flops at SS, through a tap buffer beside the tree net and a buffer at the macro. That gives the
-# SRAM read path the time and covers the macros' 50 ps hold on their inputs.
+# flops at SS, through a tap buffer beside the tree net and a buffer at the macro. The lead covers
+# the macros' 50 ps hold on their write inputs. The read paths need none of it, since they keep
+# about 550 ps of setup slack at SS (run r07).
 set sram_clock_buffer BUFx8_ASAP7_75t_L
 set sram_clock_advance_ps 50
 set sram_clock_tolerance_ps 8

@@ -126,6 +126,25 @@ set_io_pin_constraint -pin_names [get_ports {clk_core clk_cfg rst_core_n rst_cfg
     -region top:[expr {$middle - 4}]-[expr {$middle + 4}]
 set_io_pin_constraint -pin_names [get_ports cfg_*] \
     -region top:[expr {$middle - 30}]-[expr {$middle + 30}]
-set_io_pin_constraint -pin_names [get_ports scan_*] \
-    -region bottom:[expr {$core_llx + [macro_width $grid0] + 10}]-[expr {$core_urx - [macro_width $grid1] - 10}]
+
+# Spread the scan pins
+# Each chain's pin pair stands at the middle of its own slot of the south edge between the grid
+# macros, clk_core chains from west to east in the order that their regions take, and the
+# clk_cfg chain with scan_en in the middle.
+set scan_low [expr {$core_llx + [macro_width $grid0] + 10}]
+set scan_high [expr {$core_urx - [macro_width $grid1] - 10}]
+set scan_slots {0 1 2 3 7 4 5 6}
+set slot_width [expr {($scan_high - $scan_low) / [llength $scan_slots]}]
+set pin_size {0.024 0.084}
+foreach chain $scan_slots {
+    set slot_middle [expr {$scan_low + ([lsearch $scan_slots $chain] + 0.5) * $slot_width}]
+    place_pin -pin_name "scan_in\[$chain\]" -layer $pin_layer_vertical -location [list [expr {$slot_middle - 1}] 0] \
+        -pin_size $pin_size -force_to_die_boundary
+    place_pin -pin_name "scan_out\[$chain\]" -layer $pin_layer_vertical -location [list [expr {$slot_middle + 1}] 0] \
+        -pin_size $pin_size -force_to_die_boundary
+    if {$chain == 7} {
+        place_pin -pin_name scan_en -layer $pin_layer_vertical -location [list [expr {$slot_middle + 3}] 0] \
+            -pin_size $pin_size -force_to_die_boundary
+    }
+}
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
