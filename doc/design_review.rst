@@ -84,9 +84,12 @@ and the test or run that covers it. Bench runs are the ``+test=`` names of
        domain.
      - sign-off gate-level runs from random and all-ones starts, and the
        four-state reset simulation ``tests/reset/run.sh``. The latter
-       judges the control outputs only, and it still passes with every
-       clock gate's enable tied low, so the gated flops rest on the
-       gate-level runs.
+       judges every reset register of the RTL in the netlist against its
+       reset value, after edge 4 and at the end of the hold, the 1,228
+       flops behind clock gates included, and fails with every clock
+       gate's enable tied low (``--tie-gate-enables``). Register file
+       entries and the flops behind the unit gates have no reset value and
+       are not judged.
    * - R9
      - THRESHOLD = 1 shifts the noise by 14 and overflows, and THRESHOLD =
        0 has no exponent.

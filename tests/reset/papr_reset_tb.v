@@ -146,7 +146,59 @@ module papr_reset_tb;
     end
   endfunction
 
-  // Assert the chosen resets, sample the cleared outputs from edge 3 on, release and judge
+  // Reset registers of the netlist with their RTL reset values
+  `include "registers.vh"
+
+  integer register_index;
+  integer judged;
+  integer matched;
+  integer gated;
+  integer gated_matched;
+  integer shown;
+  string  missed;
+  reg     core_early;
+  reg     cfg_early;
+
+  // Judge the reset registers of one domain and name the first that miss
+  task judge_registers;
+    input string          phase;
+    input string          moment;
+    input string          domain;
+    input [REGISTERS-1:0] selected;
+    begin
+      judged = 0;
+      matched = 0;
+      gated = 0;
+      gated_matched = 0;
+      shown = 0;
+      missed = "";
+      for (register_index = 0; register_index < REGISTERS; register_index = register_index + 1)
+        if (selected[register_index]) begin
+          judged = judged + 1;
+          if (REGISTER_GATED[register_index])
+            gated = gated + 1;
+          if (register_state[register_index] === REGISTER_VALUE[register_index]) begin
+            matched = matched + 1;
+            if (REGISTER_GATED[register_index])
+              gated_matched = gated_matched + 1;
+          end else if (shown < 5) begin
+            missed = $sformatf("%0s %0s=%b", missed, register_name(register_index),
+                               register_state[register_index]);
+            shown = shown + 1;
+          end
+        end
+      if (matched != judged)
+        $display("reset: %0s, %0s %0s registers off their reset value, first:%0s", phase, moment, domain, missed);
+      judge(phase, $sformatf("%0s %0s reset registers %0d judged, %0d passed, %0d failed, behind clock gates %0d of %0d passed",
+                             moment, domain, judged, matched, judged - matched, gated_matched, gated),
+            judged > 0 && matched == judged);
+    end
+  endtask
+
+  // Assert the chosen resets, sample the cleared outputs from edge 3 on, judge the reset registers
+  // after edge 4 and at the end of the hold, release and judge the control outputs
+  // A configuration copy in the core domain is judged only at the end of the hold, because it
+  // loads the applied set, which the configuration reset may clear later than edge 4 of clk_core.
   // The control outputs are judged over the second half of the wait after the release, since
   // the AXI ready outputs toggle while the slave waits.
   task reset_phase;
@@ -169,6 +221,8 @@ module papr_reset_tb;
         samples[index] = 0;
         good[index] = 0;
       end
+      core_early = 1'b0;
+      cfg_early = 1'b0;
       repeat (2 * HOLD) begin
         @(negedge clk_core);
         for (index = 0; index < HELD; index = index + 1)
@@ -177,12 +231,28 @@ module papr_reset_tb;
             if (held[index] === 1'b0)
               good[index] = good[index] + 1;
           end
+        if (core && !core_early && core_edges >= 4) begin
+          judge_registers(phase, "after edge 4", "core", RESET_BY_RST_CORE_N & ~REGISTER_COPY);
+          core_early = 1'b1;
+        end
+        if (cfg && !cfg_early && cfg_edges >= 4) begin
+          judge_registers(phase, "after edge 4", "configuration", RESET_BY_RST_CFG_N & ~REGISTER_COPY);
+          cfg_early = 1'b1;
+        end
       end
       for (index = 0; index < HELD; index = index + 1)
         if (index < CORE_HELD ? core : cfg)
           judge(phase, $sformatf("in reset %0s low in %0d of %0d samples", control_name(index),
                                  good[index], samples[index]),
                 samples[index] > 0 && good[index] == samples[index]);
+      if (core && !core_early)
+        judge(phase, "after edge 4 core reset registers not judged within the hold", 1'b0);
+      if (cfg && !cfg_early)
+        judge(phase, "after edge 4 configuration reset registers not judged within the hold", 1'b0);
+      if (core)
+        judge_registers(phase, "before release", "core", RESET_BY_RST_CORE_N);
+      if (cfg)
+        judge_registers(phase, "before release", "configuration", RESET_BY_RST_CFG_N);
 
       rst_core_n = 1'b1;
       rst_cfg_n = 1'b1;

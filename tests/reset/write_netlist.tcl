@@ -122,6 +122,33 @@ if {$::env(RESET_FAULT) eq "valid"} {
     puts "reset: tied $pin_name ($reset_net) to $idle, so [$flop getName] no longer sees the reset"
 }
 
+# Tie the enable of every clock gate low
+# This is the failing case for the gated flops, which then see no edge in reset or after it.
+if {$::env(RESET_FAULT) eq "gates"} {
+    set tie [odb::dbInst_create $block [[ord::get_db] findMaster TIELOx1_ASAP7_75t_L] gate_enable_tie]
+    set tie_net [odb::dbNet_create $block gate_enable_low]
+    [lindex [signal_pins $tie out] 0] connect $tie_net
+    set gates 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set enable [$inst findITerm ENA]
+        if {$enable eq "NULL"} {
+            puts "reset: clock gate [$inst getName] has no ENA pin"
+            exit 1
+        }
+        $enable disconnect
+        $enable connect $tie_net
+        incr gates
+    }
+    if {$gates == 0} {
+        puts "reset: no clock gates found"
+        exit 1
+    }
+    puts "reset: tied ENA of $gates clock gates low"
+}
+
 # Rename instances that share a name with a net
 # Buffers inserted by name into the clock trees can take the name of a net, which Verilog
 # forbids. Unconnected nets are not written, so only connected ones count.
