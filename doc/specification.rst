@@ -548,6 +548,17 @@ behind ``papr_clock_gate``, with ``scan_en`` as its test enable. Full scan
 replaces every flop by a scan flop. The scan ports are in the RTL, and the
 scan outputs are tied low until the chains are stitched.
 
+Seven chains take the clk_core flops and chain 7 the clk_cfg flops. The
+chains are first stitched by placement, in upright strips of equal flop
+count over the core, so that the flow can be checked before the clock tree.
+Once the tree is built they are stitched again by clock leaf: each chain
+takes whole leaf nets in turn, in a serpentine over the leaves of its
+strip, and a shift changes leaf only between leaves, where the tree's skew
+is small. No lock-up latch is used, because hold repair covers the few
+hundred leaf changes. Each chain's scan_in and scan_out pins stand together
+in a slot of the south edge between the grid macros, in the west-to-east
+order of the strips, with the clk_cfg chain and ``scan_en`` in the middle.
+
 Floorplan and outline
 ---------------------
 
