@@ -189,12 +189,12 @@ def main():
         total += 1
         counts[classify(instance, cache, block)] += 1
     cells = sum(1 for instance in block.getInsts()
-                if instance.getMaster().getType().startswith("CORE") and not re.match(r"(DECAP|FILLER)", instance.getMaster().getName())
+                if instance.getMaster().getType().startswith("CORE") and not re.match(r"(DECAP|FILLER|TAPCELL)", instance.getMaster().getName())
                 and instance.getMaster().getType() != "CORE_SPACER")
     print(f"hold_classes: {arguments.database}")
     for name in CLASSES:
         print(f"hold_classes: {name:14s} {counts[name]:6d}")
-    print(f"hold_classes: {'total':14s} {total:6d} of {cells} cells")
+    print(f"hold_classes: {'total':14s} {total:6d} of {cells} placed cells (taps, fill and decaps left out)")
     if total != sum(counts.values()):
         sys.exit("hold_classes: a buffer fell into no class")
 
