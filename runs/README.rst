@@ -98,9 +98,22 @@ project's own figure (cells and taps over the core less the macros).
      - 8,737
      - 60.7% after global route
 
+   * - r07
+     - acdc7b7, RTL 7fcef94, lock with the outline goal
+     - GDS and full sign-off, SIGNOFF PASS
+     - 69,478
+     - 178.85 x 111.78
+     - +16.9
+     - 0
+     - +5.3 ps at FF
+     - 0
+     - 0
+     - 8,737
+     - 60.7% after global route
+
 Records: ``r01_trial.rst``, ``r02_depth16.rst``, ``r03_scan.rst``,
-``r04_clock.rst``, ``r05_checks.rst`` and ``r06_signoff.rst``, with the
-routed picture ``r06_layout.png``. ``signoff.csv`` holds the figures that
+``r04_clock.rst``, ``r05_checks.rst``, ``r06_signoff.rst`` and
+``r07_baseline.rst``, with the routed picture ``r06_layout.png``. ``signoff.csv`` holds the figures that
 the sign-off command recorded for r06. The
 placement picture of r03 is ``r03_place.png`` and its chains are listed in
 ``r03_scan_chains.rpt``.
