@@ -1,76 +1,440 @@
 Integration notes
 =================
 
-The block is one flat hard macro, and a transmit baseband chip places 16
-copies of it, one for each carrier. These notes list what you must provide
-at chip level for the block's own sign-off to hold.
+The block is one flat hard macro of 178.848 x 111.780 um with its origin at
+0 0, and a transmit baseband chip places 16 copies of it, one for each
+carrier. It takes symbols from the mapper on the west edge, sends them to
+the IFFT on the east edge, is configured over AXI4-Lite on the north edge,
+and is tested through eight scan chains on the south edge. These notes list
+what you must provide at chip level for the block's own sign-off to hold.
 
-Clocks
-------
+Figures that come from a run carry the run's name. Run r06 is the last
+recorded sign-off (``runs/r06_signoff.rst``). Run r07 rebuilt the same
+design, and its sign-off report and views give the figures that r06 did not
+record. The table at the end lists every such figure with its source.
 
-``clk_core`` (1.0 GHz) and ``clk_cfg`` (500 MHz) must come from one source
-with their rising edges aligned, because the block times the paths between
-them as synchronous. The block's constraints allow up to 50 ps of skew
-between the two clock pins, added to the setup and hold uncertainty of
-every path between the clocks. You must hold the pin-to-pin skew of each
-copy within 50 ps in the chip's clock tree, and check it in chip timing,
-because the block's timing model does not expose the register paths that
-depend on it.
+Pins and budgets
+----------------
 
-Resets
-------
-
-Each reset is synchronized inside the block. Drive ``rst_core_n`` and
-``rst_cfg_n`` from any source, low for at least four cycles of the
-domain's clock. The reset pins are timed only by a maximum delay of one
-period of their clock.
-
-Ports and budgets
------------------
+Every signal pin sits on the die edge of its interface, on M4 at the west
+and east edges and on M5 at the north and south edges. Each pin shape is
+0.024 um wide and reaches 0.084 um into the block. ``papr.lef`` gives the
+exact positions.
 
 .. list-table::
    :header-rows: 1
 
    * - Interface
-     - Edge
+     - Pins
+     - Edge, layer
+     - Span along the edge (r07)
+     - Clock
      - Budget outside the block
-   * - input stream, ``in_*``
-     - west
-     - 400 ps in and out (symbol mapper adjacent)
-   * - output stream, ``out_*``
-     - east
-     - 500 ps in and out (IFFT block across a channel)
-   * - AXI4-Lite, ``cfg_*``
-     - north
+   * - input stream
+     - ``in_valid``, ``in_sos``, ``in_data[63:0]``, ``in_ready``
+       (67)
+     - west, M4
+     - y 87.216 to 93.576 um
+     - clk_core
+     - 400 ps in and out
+   * - output stream
+     - ``out_valid``, ``out_sos``, ``out_data[63:0]``, ``out_ready``
+       (67)
+     - east, M4
+     - y 87.216 to 93.576 um
+     - clk_core
+     - 500 ps in and out
+   * - AXI4-Lite
+     - ``cfg_*`` (98)
+     - north, M5
+     - x 84.720 to 119.400 um
+     - clk_cfg
      - 900 ps in and out of the 2 ns period
-   * - scan, ``scan_*``
-     - south
-     - 1.0 ns in and out in shift mode
+   * - clocks and resets
+     - ``clk_core``, ``clk_cfg``, ``rst_core_n``, ``rst_cfg_n``
+     - north, M5
+     - x 89.328 to 93.384 um
+     -
+     - resets: asynchronous, timed inside to one period of their clock
+   * - scan
+     - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]`` (17)
+     - south, M5
+     - x 28.944 to 89.832 um
+     - chain clock
+     - 1.0 ns in and out in shift, 400 ps in functional mode
 
-The budgets count from the mean clock arrival at the block's port
-registers. ``out_ready``, ``cfg_bready`` and ``cfg_rready`` drive load
-enables inside the block and use the time the budget leaves.
+A budget is the time that the chip may use outside the block, counted from
+the mean clock arrival at the block's registers. The minimum delay
+outside is 0 ps on every port, so a path that arrives right at the clock
+edge still meets hold. The block was signed off with a BUFx2_ASAP7_75t_L
+driving every input and with 10 fF on ``out_valid``, ``out_sos`` and
+``out_data``, and 5 fF on every other output. A stronger driver or a
+lighter load only helps, and a heavier load must be timed with the models
+below.
 
-Power
------
+``out_ready``, ``cfg_bready`` and ``cfg_rready`` drive the load enables of
+output registers inside the block, so they use the time that the budget
+leaves (470 ps for ``out_ready`` and 1,070 ps for the AXI ready inputs).
+Every other port is registered at the pin.
 
-The supply pins are the M9 straps of VDD and VSS. The static IR-drop limit
-of 3% per rail is measured with the supply entering at assumed bump
-positions about 50 um apart for each rail, on the M9 straps, so the figure
-includes the spreading in M8 and M9. Each bump is taken as a 16 um pad
-that meets one M9 strap of its rail along 16 um, so your bumps must give at
-least that contact (run r06: 2.03% on VDD and 2.65% on VSS, against 3.66%
-on VSS with each bump as a single point). The chip's own grid drop adds to it,
-and the 3% was not split between block and chip. The SRAM power in the
-analysis is an estimate: 3.0 mW for each fakeram_256x128 and 1.2 mW for
-each fakeram7_128x64 at full rate.
+The abstract is obstructed over the whole die on every routing layer from
+M1 to M9, so chip wires cannot cross the block and reach it only at its
+pins.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional mode
+     - Shift mode
+     - Pin
+   * - ``clk_core``
+     - 1,000 ps, rising edge at 0
+     - 5,000 ps
+     - north, M5
+   * - ``clk_cfg``
+     - 2,000 ps, rising edge at 0, phase-aligned with ``clk_core``
+     - 5,000 ps
+     - north, M5
+
+Both clocks must come from one source with their rising edges aligned,
+because the block times the paths between them as synchronous. Its
+constraints allow up to 50 ps of skew between the two clock pins, which is
+added to the setup uncertainty (80 ps in place of 30 ps) and the hold
+uncertainty (58 ps in place of 8 ps) of every path between the clocks. You
+must hold the pin-to-pin skew of each copy within 50 ps and check it in
+chip timing, because the timing models do not contain the register paths
+that depend on it.
+
+Your clock tree must treat each clock pin as a sink with the block's own
+insertion delay. The port budgets count from the mean arrival at the
+block's registers, and the timing models give the earliest and latest
+clock tree path from each clock pin (``min_clock_tree_path`` and
+``max_clock_tree_path``, rising edge below). The earliest ``clk_core``
+path ends at the SRAM clock pins, which the tree serves about 50 ps ahead
+of the registers (41.7 ps or more at SS in r06).
+
+.. list-table:: Insertion delay from the clock pin, ps (r07)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean at the registers
+     - Earliest
+     - Latest
+   * - ``clk_core``
+     - SS
+     - 308.0
+     - 201.6
+     - 286.1
+   * - ``clk_core``
+     - TT
+     - 224.7
+     - 152.6
+     - 216.5
+   * - ``clk_core``
+     - FF
+     - 178.1
+     - 124.1
+     - 180.5
+   * - ``clk_cfg``
+     - SS
+     - 326.4
+     - 289.1
+     - 340.4
+   * - ``clk_cfg``
+     - TT
+     - 243.5
+     - 216.7
+     - 253.9
+   * - ``clk_cfg``
+     - FF
+     - 196.6
+     - 176.0
+     - 205.8
+
+The mean comes from the sign-off report of r07, which times with the 5%
+derates, and the earliest and latest paths from its timing models, which
+are nominal, so the mean need not lie between them. The two means differ
+by 18.4 ps at SS (r07, r06 alike), against the aim of about 20 ps.
+
+Resets
+------
+
+Each reset is active low and passes a two-flop synchronizer into its own
+domain, so you can drive it from any source. Hold each reset low for at
+least four cycles of its clock. The resets may be asserted and released in
+any order. The pins are timed only by a maximum delay of one period of
+their clock, with no hold check.
+
+Count as edge 1 the first edge of the domain's clock that sees the pin at
+its new level. The ready and valid outputs of the domain are cleared at
+edge 3 after the pin falls, and the logic behind them is reset from edge 4.
+After the pin rises, the logic leaves reset at edge 3 and the first transfer
+can be accepted at edge 4. No port accepts a transfer while the logic behind
+it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Inside the block
+     - At the ports meanwhile
+   * - ``rst_core_n`` alone
+     - drops every symbol (arriving, waiting, in process and streaming
+       out) and clears STATUS. The configuration sets are kept.
+     - ``in_ready`` and ``out_valid`` are low. The AXI4-Lite slave works
+       normally, and reads of STATUS return zero.
+   * - ``rst_cfg_n`` alone
+     - restores the reset values in the staging and applied sets and drops
+       a transaction in progress. A symbol that has started keeps its copy,
+       and the next one takes the reset values.
+     - ``cfg_awready``, ``cfg_wready``, ``cfg_arready``, ``cfg_bvalid`` and
+       ``cfg_rvalid`` are low. The streams go on.
 
 Scan
 ----
 
-Eight chains run from ``scan_in[i]`` to ``scan_out[i]``, chains 0 to 6 on
-``clk_core`` and chain 7 on ``clk_cfg``. Hold ``scan_en`` low in
-functional mode. In shift mode both clocks run at 200 MHz.
+Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. Hold ``scan_en``
+high for the whole shift and low in functional operation. In shift mode
+both clocks run at 200 MHz, and each chain shifts on the rising edge of its
+own clock. The ASAP7 scan flop has only an inverted output, so some chains
+invert.
+
+.. list-table:: Chains (r03, ``runs/r03_scan_chains.rpt``)
+   :header-rows: 1
+
+   * - Chain
+     - Pins
+     - Clock
+     - Flops
+     - Polarity
+   * - 0
+     - ``scan_in[0]``, ``scan_out[0]``
+     - clk_core
+     - 739
+     - inverted
+   * - 1
+     - ``scan_in[1]``, ``scan_out[1]``
+     - clk_core
+     - 739
+     - inverted
+   * - 2
+     - ``scan_in[2]``, ``scan_out[2]``
+     - clk_core
+     - 738
+     - true
+   * - 3
+     - ``scan_in[3]``, ``scan_out[3]``
+     - clk_core
+     - 739
+     - inverted
+   * - 4
+     - ``scan_in[4]``, ``scan_out[4]``
+     - clk_core
+     - 738
+     - true
+   * - 5
+     - ``scan_in[5]``, ``scan_out[5]``
+     - clk_core
+     - 738
+     - true
+   * - 6
+     - ``scan_in[6]``, ``scan_out[6]``
+     - clk_core
+     - 738
+     - true
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - clk_cfg
+     - 752
+     - true
+
+Run r06 stitched 738 to 752 flops a chain, and its scan shift simulation
+passed through every chain of the final netlist. A full load takes 752
+shift cycles, 3.76 us at 200 MHz.
+
+In shift mode the tester may use 1.0 ns of the 5 ns period outside the
+block on every scan pin, counted from the mean arrival of the chain's clock,
+and on every functional port as well. In functional mode the chain ends
+keep a budget of 400 ps, because a scan flop checks its scan input whatever
+``scan_en`` holds. Shift mode has no timing model, so you time the scan
+ports in shift with ``papr_shift.sdc``, ``papr.v`` and ``papr.spef``.
+
+The kit's clock gate cells (ICGx) put a condition on their falling arc
+from CLK to GCLK, which is always true while ``scan_en`` holds the gate open
+and which then disables the plain arc too. Remove that condition from your
+copy of the cell library, as the sign-off does, or the worst hold path in
+shift reads 0.3 ps better than it is (5.64 against 5.34 ps at FF, r07).
+
+.. list-table:: Worst slack, ps (r07)
+   :header-rows: 1
+
+   * - Mode
+     - Setup at SS
+     - Hold at FF
+   * - functional
+     - +16.9
+     - +5.3
+   * - shift
+     - +898.1
+     - +5.3
+
+Power
+-----
+
+The supply pins are the M9 straps of the power grid, 1.6 um wide, from y =
+2.151 to 109.629 um. VDD and VSS alternate, one strap of each rail every
+24 um.
+
+.. list-table:: Supply pins
+   :header-rows: 1
+
+   * - Rail
+     - Straps
+     - Strap centres, x (um)
+   * - VDD
+     - 7
+     - 10.76, 34.76, 58.76, 82.76, 106.76, 130.76, 154.76
+   * - VSS
+     - 8
+     - 8.16, 32.16, 56.16, 80.16, 104.16, 128.16, 152.16, 176.16
+
+The static IR drop was measured with the supply entering at assumed bump
+sites on the M9 straps, not along whole straps, so the figure includes the
+spreading in M8 and M9. Each rail has nine sites, in three columns 48 um
+apart and three rows about 48 um apart. Each site is a 16 um pad that meets
+one strap of its rail along 16 um, fed at points 4 um apart. The sites are
+listed under ``[power]`` in ``signoff/papr.toml``.
+
+.. list-table:: Assumed supply sites
+   :header-rows: 1
+
+   * - Rail
+     - Strap centres, x (um)
+     - Pads along each strap, y (um)
+   * - VDD
+     - 34.76, 82.76, 130.76
+     - 2.151 to 13.89, 47.89 to 63.89, 97.89 to 109.629
+   * - VSS
+     - 56.16, 104.16, 152.16
+     - 2.151 to 13.89, 47.89 to 63.89, 97.89 to 109.629
+
+Your bumps, or the chip grid that feeds the block, must reach each of these
+18 sites with at least 16 um of contact along the strap. A feed that meets
+a strap at one point only gave 3.66% on VSS in the first sign-off of r06,
+over the 3% limit. A denser feed only lowers the drop.
+
+The limit of 3% a rail covers the chip and the block together, since their
+drops add. It was not split between them, so the block's own share below
+its pins leaves the chip only the rest.
+
+.. list-table:: Static IR drop at the workload's power, TT (0.70 V)
+   :header-rows: 1
+
+   * - Rail
+     - Block, from the sites
+     - Left for the chip grid
+     - Run
+   * - VDD
+     - 2.03%
+     - 0.97% (6.8 mV)
+     - r06
+   * - VSS
+     - 2.65%
+     - 0.35% (2.5 mV)
+     - r06
+
+.. list-table:: Power on the sustained workload, VDD to VSS, TT (0.70 V, 25 C)
+   :header-rows: 1
+
+   * - Part
+     - Power (mW)
+     - Run
+   * - whole block
+     - 44.4 (about 63 mA)
+     - r06, r07
+   * - six SRAM macros, an estimate
+     - 28.0
+     - r06, r07
+   * - combinational cells
+     - 9.07
+     - r07
+   * - registers
+     - 3.97
+     - r07
+   * - clock trees and gates
+     - 3.38
+     - r07
+   * - leakage, within the parts above
+     - 0.86
+     - r07
+
+The SRAM part is an estimate, 3.0 mW for each fakeram_256x128 and 1.2 mW
+for each fakeram7_128x64 at full rate, and so is the total that rests on
+it. The current is derived from the total at 0.70 V.
+
+SRAM views
+----------
+
+The six SRAMs are the kit's fakeram macros, and their views limit what the
+block's figures mean.
+
+* Their Liberty view is typical only, and every corner uses it. The block's
+  constraints derate its delays and checks by 10% at every corner, and
+  every path that starts or ends at an SRAM is an estimate at SS and FF. No
+  port path of the block starts or ends at an SRAM, but the clock tree
+  latencies in the SS and FF models include the SRAM clock pin loads.
+* Their power is the estimate above.
+* They have no layout, so their cells in ``papr.gds`` are empty. You must
+  merge the SRAM layouts of your memory provider, and check the chip's DRC
+  and LVS with them.
+* The block's LVS treated them as black boxes, with their pins compared.
+
+Sign-off
+--------
+
+Run r06 ran ``make signoff`` from a clean checkout to GDS, and the sign-off
+command gave SIGNOFF PASS with 28 checks passed. The project's own eight
+checks passed as well.
+
+.. list-table:: Sign-off of r06
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - setup, every mode, SS with 5% OCV and extracted parasitics
+     - +16.9 ps, TNS 0
+   * - hold, every mode
+     - +5.3 ps at FF, +16.2 ps at SS
+   * - port registers from their clock's mean
+     - 19.8 ps, limit 30 ps
+   * - slew, capacitance, fanout
+     - pass
+   * - static IR drop
+     - 2.03% VDD, 2.65% VSS
+   * - routing
+     - 0 markers
+   * - DRC
+     - clean on 44 of 216 windows of 10 um, stock markers not judged
+   * - LVS
+     - clean, SRAMs as black boxes
+
+What it did not cover:
+
+* DRC ran on 44 windows of 10 um, a fifth of the die, as the command does
+  for a die of this size. The other 172 windows were not checked, and the
+  markers that stock ASAP7 blocks also have are counted but not judged.
+* LVS compared the SRAMs by their pins only.
+* ASAP7 has no antenna rules, so the antenna check had nothing to judge.
+  Your chip flow must check antennas on the wires that reach the block's
+  pins.
+* The drop is static only. No dynamic drop or electromigration was
+  checked.
+* The SRAM timing rests on typical views, as above.
 
 Hand-off views
 --------------
@@ -87,81 +451,146 @@ them.
      - Rests on
    * - ``papr.gds``
      - layout
-     - the final DEF, streamed with the kit's cell layouts (the fakeram
-       macros stay empty, because the kit has no layout for them)
+     - the final DEF, streamed with the kit's cell layouts (the SRAM cells
+       are empty)
    * - ``papr.lef``
      - abstract
-     - the final database, with the stream pins on M4 at the west and
-       east edges, the other pins on M5 at the north and south edges,
-       VDD and VSS on the M9 straps, and M1 to M9 obstructed over the
-       whole block
+     - the final database. Signal pins on the edges, VDD and VSS on the M9
+       straps, M1 to M9 obstructed over the whole die.
    * - ``papr.v``
      - netlist
-     - the final database without taps, fill, decaps and supply nets
+     - the final database without taps, fill and supply nets
    * - ``papr.spef``
      - parasitics
-     - OpenRCX with the kit's ``rcx_patterns.rules``, which hold one
-       corner, so the one file serves SS, TT and FF
-   * - ``papr_SS.lib``
-     - timing model
-     - SS (0.63 V, 100 C) and ``papr.spef``, an estimate where it rests
-       on the typical-only SRAM views
-   * - ``papr_TT.lib``
-     - timing model
-     - TT (0.70 V, 25 C) and ``papr.spef``
-   * - ``papr_FF.lib``
-     - timing model
-     - FF (0.77 V, 0 C) and ``papr.spef``, an estimate where it rests on
-       the typical-only SRAM views
+     - OpenRCX with the kit's ``rcx_patterns.rules`` and the platform's
+       via resistance. The rules hold one corner, so this one file serves
+       SS, TT and FF.
+   * - ``papr_SS.lib``, ``papr_TT.lib``, ``papr_FF.lib``
+     - timing models
+     - functional mode at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
+       (0.77 V, 0 C), each with ``papr.spef``. SS and FF are estimates
+       where they rest on the typical-only SRAM views.
    * - ``papr_func.sdc``, ``papr_shift.sdc``
      - constraints
      - the mode's constraints as read on the final database with SS and
        FF loaded, flattened so that they source nothing
 
-Each timing model covers functional mode and is written in a session that
-loads only its own corner's Liberty, with the clocks propagated. The
-inputs have no driving cell in that session, so every arc counts from the
-block's pin, and your driver's delay and slew add to it. Delays and checks
-are nominal. The block's 5% derates, the 10% SRAM derate and the clock
-uncertainty are not in the models, so you must apply your own OCV and
-uncertainty at chip level. The setup values of the input ports are
-negative, because the clock tree inside the block is longer than the
-input paths. The models give the latency of that tree as the minimum and
-maximum clock tree path of each clock pin.
+Each timing model is written in a session that loads only its own corner,
+with the clocks propagated and no driving cell on the inputs, so every arc
+counts from the block's pin, and your driver's delay and slew add to it.
+Note the following when you use them.
 
-The fakeram SRAM macros have only a typical Liberty view, which every
-corner uses. The header of each model names the ports whose arcs start or
-end at an SRAM, and those arcs are estimates at SS and FF. Every port of
-the current netlist is registered, so no port arc does, and only the SRAM
-clock pin loads in the clock tree latencies rest on the typical data.
+* Delays and checks are nominal. The block's 5% derates, the 10% SRAM
+  derate and the clock uncertainty are not in them, so you apply your own
+  OCV and uncertainty at chip level.
+* Setup and hold are single values, taken with an ideal edge at the pin.
+  The setup values are negative, because the clock tree inside the block is
+  longer than the input paths.
+* Each clock-to-output table is indexed by the whole net's capacitance,
+  and the output pin carries the capacitance of the block's own wire to the
+  pin, which adds to your load. write_timing_model places these tables up
+  to about 30 ps late, so ``make views`` shifts each one to meet the
+  block's own arrival at the load of the sign-off (5 or 10 fF) and keeps
+  its slope.
+* Each clock-to-output table serves both early and late analysis and holds
+  the latest arrival. The earliest arrival at an output is shorter, by up
+  to 24.3 ps at SS, 16.4 ps at TT and 12.2 ps at FF (r07, the "earliest
+  output" figures of the model check). Your hold check on paths from the
+  block's outputs must allow that much, or time them with the netlist and
+  SPEF.
 
-The block's own constraints count the port budgets from the mean clock
-arrival at the port registers, which the sign-off procedures find when the
-constraints are read. The flat files hold the result instead: each budget
-refers by ``-reference_pin`` to the register clock pin that lies nearest
-the mean at both SS and FF. They keep the driving cell and loads of the
-block's constraints. Scan shift has no timing model, so you time the scan
-ports in shift mode with ``papr_shift.sdc``, the netlist and the SPEF.
+The flat constraints keep the driving cell and loads of the sign-off. Each
+budget refers by ``-reference_pin`` to the register clock pin nearest the
+mean arrival at both SS and FF, where the block's own constraints find the
+mean when they are read.
 
-``make views`` checks the views as follows:
+How the views are checked
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The abstract is read back in OpenROAD. Every signal pin must lie on the
-  edge and layer of its interface, every netlist port must have a pin,
-  both supplies must have M9 straps, and M1 to M9 must be obstructed.
-* The netlist must link with its 6 SRAM macros, hold exactly the
-  database's instances less taps and fill, and have the database's ports.
-* The SPEF must annotate every net of the netlist that has a load, and
-  each of them completely.
-* Each flat SDC must read on the netlist without any other file and
-  without a warning.
-* The three models are read together in OpenSTA, one corner each. Their
-  pins must match the database, and the clock-to-output, setup and hold
-  arcs of ``out_valid``, ``in_data[0]``, ``cfg_rdata[0]`` and
-  ``cfg_wdata[0]`` must shrink in magnitude from SS to TT to FF.
-* The layout must have the single top cell ``papr``, every placed
-  instance of the database, and an extent inside the die.
+``make views`` runs the checks below, and a check that cannot run fails.
+``tests/views/test_views_checks.sh`` damages a copy of each view and shows
+that the check fails on it.
 
-So far the views have been built and checked only on the globally routed
-database of run r04, with parasitics estimated from the global route in
-place of the SPEF. The extraction and the SPEF check have not run yet,
-because they need the detailed routes.
+* The abstract is read back in OpenROAD. Its outline must equal the frozen
+  die of the block settings (178.848 x 111.780 um, origin 0 0) and the
+  database. Every signal pin must lie on the edge and layer of its
+  interface, at or below M7, every netlist port must have a pin, and VDD
+  and VSS must have M9 straps. On every layer from M1 to M9 the
+  obstructions must cover the die, except within one routing pitch of a
+  signal pin on that layer.
+* The netlist must link with its six SRAMs, hold the database's instances
+  less taps and fill, and have the database's ports. The SPEF must annotate
+  every net that has a load. Each flat SDC must read alone without a
+  warning.
+* A fresh session reads the netlist, the SPEF and the flat SDC of each mode
+  with SS and FF and the clock gates freed of their condition, as the
+  sign-off times them. Its worst setup slack at SS and hold slack at FF must
+  lie within 1.0 ps of the figures in the sign-off's own report
+  (``build/signoff/papr/report.json``). The check fails when that report is
+  missing, lacks a figure or judged another database.
+* Before extraction the rules must hold exactly one corner, since one
+  SPEF serves every corner.
+* For each corner a separate session times the final database without
+  derates and writes every port's setup, hold, clock-to-output and pin
+  capacitance. The models must match it port by port in every group
+  (input stream, output stream, AXI4-Lite, scan, clocks and resets), to
+  0.5 ps and 0.01 fF, hold no arc that the block lacks, and shrink from SS
+  to TT to FF.
+* The layout must have the single top cell ``papr``, every placed instance
+  of the database, and an extent inside the die.
+
+Figures and their sources
+-------------------------
+
+Figures of r06 come from its record and ``runs/signoff.csv``. Figures of
+r07 come from its sign-off report (``build/signoff/papr/report.json``) and
+from ``make views`` on its final database, and r07 gave the same setup,
+hold, power and drop as r06.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - pin spans along the edges
+     - as in Pins and budgets
+     - ``papr.lef`` of r07
+   * - mean insertion delay at the registers
+     - Clocks table
+     - r07 sign-off report, ``clock_arrival_*``
+   * - earliest and latest clock tree path
+     - Clocks table
+     - r07 timing models
+   * - match of the two trees
+     - 18.4 ps at SS
+     - README (r06), r07 sign-off report
+   * - chain lengths and polarity
+     - 738 to 752 flops
+     - ``runs/r03_scan_chains.rpt``, README (r06)
+   * - slack by mode
+     - Scan table
+     - r07 sign-off report, ``setup_slack_*`` and ``hold_slack_*``
+   * - shift hold with the kit's clock gate library as read
+     - 5.64 ps at FF
+     - r07 final database, netlist and SPEF timed flat
+   * - setup and hold slack
+     - +16.9 ps at SS, +5.3 ps at FF, +16.2 ps hold at SS
+     - ``runs/r06_signoff.rst``, ``runs/signoff.csv``
+   * - port registers from their mean
+     - 19.8 ps
+     - README (r06), r07 sign-off report
+   * - static IR drop
+     - 2.03% VDD, 2.65% VSS, 3.66% VSS with point feeds
+     - ``runs/r06_signoff.rst``
+   * - power and its parts
+     - Power table
+     - ``runs/r06_signoff.rst``, r07 sign-off report
+   * - earliest output against the models
+     - 24.3, 16.4, 12.2 ps at SS, TT, FF
+     - r07, ``make views`` model check
+   * - DRC windows
+     - 44 of 216
+     - ``runs/r06_signoff.rst``
+
+The next run replaces each of them from the same source.

@@ -9,9 +9,13 @@ VIEWS = $(BUILD)/views
 VIEWS_CORNERS = SS TT FF
 VIEWS_MODES = func shift
 VIEWS_SPEF ?= $(VIEWS)/$(DESIGN).spef
-VIEWS_FILES = $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef \
+VIEWS_SIGNOFF ?= build/signoff/$(DESIGN)/report.json
+VIEWS_FILES = $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v \
+	$(if $(VIEWS_SPEF),$(VIEWS)/$(DESIGN).spef) \
 	$(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) \
 	$(foreach mode,$(VIEWS_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc)
+VIEWS_CHECKS = $(foreach mode,$(VIEWS_MODES),$(BUILD)/reports/views_check_$(mode).ok) \
+	$(BUILD)/reports/views_check_models.ok $(BUILD)/reports/views_check_gds.ok
 
 .PHONY: views
 views: $(VIEWS_FILES) $(BUILD)/reports/views.ok
@@ -26,7 +30,9 @@ $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(BUILD)/reports/views_counts.txt $(
 	$(call run,7_views_abstract,VIEWS_STEP=abstract $(OPENROAD) flow/lib/views.tcl)
 
 # Parasitics
-# The extraction rules hold one corner, so one SPEF serves every timing model.
+# The extraction step stops unless the rules hold exactly one corner, so one SPEF serves every
+# timing model. With VIEWS_SPEF set empty, for development before routing, no SPEF is written
+# and the models rest on parasitics estimated from the global route.
 $(STAMPS)/views_extract: $(VIEWS_IN) FORCE
 	$(call stamp,$(VIEWS_IN),threads=$(THREADS))
 
@@ -35,8 +41,7 @@ $(VIEWS)/$(DESIGN).spef: $(STAMPS)/views_extract
 
 # Timing models, one session for each corner
 # Each session loads only its own corner's Liberty, because with several corners loaded the
-# model takes the slow corner's clock-to-output into the fast view. With VIEWS_SPEF set empty,
-# the models rest on parasitics estimated from the global route, for development before routing.
+# model takes the slow corner's clock-to-output into the fast view.
 VIEWS_MODEL_SDC = constraints/$(DESIGN)_views.sdc
 VIEWS_MODEL_IN = $(VIEWS_IN) $(SDC_ALL) $(VIEWS_MODEL_SDC) $(VIEWS_SPEF)
 .PRECIOUS: $(STAMPS)/views_model_%
@@ -62,21 +67,53 @@ $(VIEWS)/$(DESIGN).gds: $(BUILD)/6_final.gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-# Checks of every view
-# The abstract, netlist, SPEF and flat constraints are read back together in OpenROAD, the
-# timing models in OpenSTA, and the layout in KLayout.
-VIEWS_CHECK_IN = flow/lib/views_check.tcl flow/lib/views_liberty_check.tcl flow/lib/views_gds_check.py $(LIB) \
-	$(filter-out $(VIEWS)/$(DESIGN).spef,$(VIEWS_FILES)) $(VIEWS_SPEF) \
-	$(BUILD)/reports/views_counts.txt $(BUILD)/reports/views_ports.txt
-$(STAMPS)/views_check: $(VIEWS_CHECK_IN) FORCE
-	$(call stamp,$(VIEWS_CHECK_IN),spef=$(VIEWS_SPEF) threads=$(THREADS))
+# Port timing of the final database, one session for each corner
+# The model checks compare every port arc and pin capacitance with these tables.
+VIEWS_PORTS_IN = flow/lib/views_port_timing.tcl $(VIEWS_MODEL_IN)
+.PRECIOUS: $(STAMPS)/views_ports_%
+$(STAMPS)/views_ports_%: $(VIEWS_PORTS_IN) FORCE
+	$(call stamp,$(VIEWS_PORTS_IN),corner=$* sdc=$(VIEWS_MODEL_SDC) spef=$(VIEWS_SPEF) threads=$(THREADS))
 
-$(BUILD)/reports/views.ok: $(STAMPS)/views_check
-	$(call run,7_views_check_func,VIEWS_MODE=func VIEWS_SPEF=$(VIEWS_SPEF) $(OPENROAD) flow/lib/views_check.tcl)
-	$(call run,7_views_check_shift,VIEWS_MODE=shift VIEWS_SPEF=$(VIEWS_SPEF) $(OPENROAD) flow/lib/views_check.tcl)
+$(BUILD)/reports/views_port_timing_%.txt: $(STAMPS)/views_ports_%
+	$(call run,7_views_ports_$*,VIEWS_CORNER=$* VIEWS_SDC=$(VIEWS_MODEL_SDC) VIEWS_SPEF=$(VIEWS_SPEF) \
+		$(OPENROAD) flow/lib/views_port_timing.tcl)
+
+# Checks of every view
+# The abstract, netlist, SPEF and flat constraints are read back together in OpenROAD with SS
+# and FF, the timing models in OpenSTA against the port timing tables, and the layout in KLayout.
+# Each check has its own stamp, so that make -k runs the others past a failing one. The netlist
+# checks compare their slack with the sign-off's report, and fail without it.
+VIEWS_CHECK_IN = $(LIB) $(BUILD)/reports/views_counts.txt $(BUILD)/reports/views_ports.txt
+VIEWS_NETLIST_IN = flow/lib/views_check.tcl $(VIEWS_CHECK_IN) $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v \
+	$(VIEWS_SPEF) $(BUILD)/6_final.odb $(wildcard $(VIEWS_SIGNOFF))
+.PRECIOUS: $(STAMPS)/views_check_%
+$(STAMPS)/views_check_%: $(VIEWS_NETLIST_IN) $(VIEWS)/$(DESIGN)_%.sdc FORCE
+	$(call stamp,$(VIEWS_NETLIST_IN) $(VIEWS)/$(DESIGN)_$*.sdc,mode=$* spef=$(VIEWS_SPEF) signoff=$(VIEWS_SIGNOFF) threads=$(THREADS))
+
+$(BUILD)/reports/views_check_%.ok: $(STAMPS)/views_check_%
+	$(call run,7_views_check_$*,VIEWS_MODE=$* VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_SIGNOFF=$(VIEWS_SIGNOFF) \
+		$(OPENROAD) flow/lib/views_check.tcl)
+	@touch $@
+
+VIEWS_MODELS_IN = flow/lib/views_liberty_check.tcl $(VIEWS_CHECK_IN) \
+	$(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(BUILD)/reports/views_port_timing_$(corner).txt)
+$(STAMPS)/views_check_models: $(VIEWS_MODELS_IN) FORCE
+	$(call stamp,$(VIEWS_MODELS_IN),threads=$(THREADS))
+
+$(BUILD)/reports/views_check_models.ok: $(STAMPS)/views_check_models
 	$(call run,7_views_check_models,sta -no_init -exit flow/lib/views_liberty_check.tcl)
+	@touch $@
+
+VIEWS_GDS_IN = flow/lib/views_gds_check.py $(VIEWS_CHECK_IN) $(VIEWS)/$(DESIGN).gds
+$(STAMPS)/views_check_gds: $(VIEWS_GDS_IN) FORCE
+	$(call stamp,$(VIEWS_GDS_IN),threads=$(THREADS))
+
+$(BUILD)/reports/views_check_gds.ok: $(STAMPS)/views_check_gds
 	$(call run,7_views_check_gds,klayout -zz -r flow/lib/views_gds_check.py -rd gds=$(VIEWS)/$(DESIGN).gds \
 		-rd top=$(DESIGN) -rd counts=$(BUILD)/reports/views_counts.txt)
+	@touch $@
+
+$(BUILD)/reports/views.ok: $(VIEWS_CHECKS)
 	@touch $@
 
 .DEFAULT_GOAL := $(views_default_goal)

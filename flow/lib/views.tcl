@@ -97,6 +97,22 @@ switch $step {
     }
 
     extract {
+        # Refuse rules with more than one corner
+        # OpenRCX keeps one density model for each corner. One SPEF serves SS, TT and FF only while
+        # the rules hold a single one.
+        set rules [file join $platform_dir $extraction_rules]
+        set handle [open $rules]
+        set text [read $handle]
+        close $handle
+        if {![regexp -line {^DensityRate\s+(\d+)} $text -> models]} {
+            flow_fail "no DensityRate line in $extraction_rules"
+        }
+        set blocks [regexp -all -line {^DensityModel\s+\d+} $text]
+        if {$models != 1 || $blocks != 1} {
+            flow_fail "$extraction_rules holds $models corners in $blocks density models, so extract one SPEF for each"
+        }
+        puts "Views: $extraction_rules holds one corner"
+
         flow_read_libraries
         read_db $final_db
 
@@ -113,11 +129,35 @@ switch $step {
         }
         puts "Views: $routed routed nets"
 
+        # Give every via layer its resistance
+        # The technology LEF has none. The flow's databases carry the platform's setRC.tcl figures
+        # (in kilohm there), which the sign-off's extraction uses too, but a database without them
+        # would be extracted with ideal vias.
+        set handle [open [file join $platform_dir setRC.tcl]]
+        set vias [regexp -all -inline -line {^set_layer_rc -via (\S+) -resistance (\S+)} [read $handle]]
+        close $handle
+        set tech [ord::get_db_tech]
+        set cuts {}
+        foreach {line name kilohm} $vias {
+            set layer [$tech findLayer $name]
+            if {$layer eq "NULL"} {
+                flow_fail "setRC.tcl names the via layer $name, which the technology lacks"
+            }
+            if {[$layer getResistance] == 0} {
+                $layer setResistance [expr {$kilohm * 1000.0}]
+            }
+            lappend cuts [format "%s %.1f" $name [$layer getResistance]]
+        }
+        if {![llength $cuts]} {
+            flow_fail "no via resistance in setRC.tcl"
+        }
+        puts "Views: via resistance (ohm) [join $cuts {, }]"
+
         # Extract the routed nets
         define_process_corner -ext_model_index 0 X
-        extract_parasitics -ext_model_file [file join $platform_dir $extraction_rules]
+        extract_parasitics -ext_model_file $rules
         write_spef [file join $views_dir $design.spef]
-        puts "FLOW views SPEF: $routed nets extracted with $extraction_rules"
+        puts "FLOW views SPEF: $routed nets extracted with $extraction_rules, one corner"
     }
 
     constraints {
@@ -212,6 +252,24 @@ switch $step {
         set sram_ports [lsort -unique $sram_ports]
         puts "Views: ports with SRAM arcs: [expr {[llength $sram_ports] ? $sram_ports : "none"}]"
 
+        # Measure the block's own nominal arrival at each output, at the SDC's load
+        # write_timing_model leaves the derates out, so they are removed here as well.
+        unset_timing_derate
+        set arrivals {}
+        foreach port [get_ports -filter "direction == output"] {
+            set name [get_full_name $port]
+            set load [sta::capacitance_sta_ui [sta::port_ext_pin_cap $port max]]
+            foreach clock [all_clocks] {
+                foreach edge {rise fall} {
+                    set ends [find_timing_paths -from $clock -${edge}_to $port -path_delay max]
+                    if {[llength $ends]} {
+                        dict set arrivals $name [get_name $clock] $edge [sta::time_sta_ui [[lindex $ends 0] data_arrival_time]]
+                        dict set arrivals $name [get_name $clock] load $load
+                    }
+                }
+            }
+        }
+
         # Write the model
         set library [file join $views_dir ${design}_$corner.lib]
         write_timing_model -library_name ${design}_$corner -cell_name $design $library.raw
@@ -219,6 +277,57 @@ switch $step {
         set text [read $handle]
         close $handle
         file delete $library.raw
+
+        # Shift each clock-to-output table onto that arrival
+        # write_timing_model gives every table the right slope but lies up to about 30 ps late
+        # against the block's own timing, more with routed parasitics. Each table keeps its slope
+        # and is moved by a constant to meet the block at the SDC's load. The table counts the
+        # whole net, whose wire inside the block the model gives as the pin's capacitance.
+        set lines {}
+        set pin ""
+        set wire 0.0
+        set related ""
+        set type ""
+        set table ""
+        set index {}
+        set shifted 0
+        set largest 0.0
+        foreach line [split $text \n] {
+            if {[regexp {^    pin\("([^"]+)"\) \{$} $line -> pin]} {
+                set related ""
+                set type ""
+                set wire 0.0
+            } elseif {[regexp {^      capacitance : ([0-9.]+);$} $line -> wire]} {
+            } elseif {[regexp {^\s+related_pin : "([^"]+)";$} $line -> related]} {
+            } elseif {[regexp {^\s+timing_type : (\w+);$} $line -> type]} {
+            } elseif {[regexp {^\s+(cell_rise|cell_fall|rise_transition|fall_transition)\(\w+\) \{$} $line -> table]} {
+            } elseif {[regexp {^\s+index_1\("([^"]+)"\);$} $line -> numbers]} {
+                set index [lmap value [split $numbers ,] {string trim $value}]
+            } elseif {$type eq "rising_edge" && $table in {cell_rise cell_fall} && \
+                    [regexp {^(\s+values\(")([^"]+)("\);)$} $line -> head numbers tail]} {
+                set edge [expr {$table eq "cell_rise" ? "rise" : "fall"}]
+                if {![dict exists $arrivals $pin $related $edge]} {
+                    flow_fail "the model has a $table arc from $related to $pin, the block no path"
+                }
+                set values [lmap value [split $numbers ,] {string trim $value}]
+                set load [expr {[dict get $arrivals $pin $related load] + $wire}]
+                set last [expr {[llength $index] - 2}]
+                for {set i 0} {$i < $last && [lindex $index [expr {$i + 1}]] < $load} {incr i} {}
+                lassign [lrange $index $i [expr {$i + 1}]] x0 x1
+                lassign [lrange $values $i [expr {$i + 1}]] y0 y1
+                set offset [expr {[dict get $arrivals $pin $related $edge] - ($y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0))}]
+                set line "$head[join [lmap value $values {format %.5f [expr {$value + $offset}]}] {,}]$tail"
+                set largest [expr {abs($offset) > abs($largest) ? $offset : $largest}]
+                set table ""
+                incr shifted
+            }
+            lappend lines $line
+        }
+        set text [join $lines \n]
+        if {$shifted != 2 * [regexp -all {timing_type : rising_edge;} $text]} {
+            flow_fail "shifted $shifted clock-to-output tables of [regexp -all {timing_type : rising_edge;} $text] arcs"
+        }
+        puts [format "Views: %d clock-to-output tables shifted, by %.2f ps at most" $shifted $largest]
 
         # Turn the supply ports into supply pins
         # The database's VDD and VSS terminals come out as signal inputs, which would leave them
@@ -255,6 +364,8 @@ switch $step {
             " * $summary" \
             " * Clocks are propagated and the inputs have no driving cell." \
             " * Delays and checks are nominal, without the block's derates or clock uncertainty." \
+            [format " * Clock-to-output tables are shifted onto the block's own arrival at the SDC's load, by %.1f ps at most." $largest] \
+            " * Each clock-to-output table serves early and late alike and holds the latest arrival." \
             " * $sram_note" \
             " */"] \n]
         if {[regsub {comment\s*:\s*"";} $text "comment : \"$summary [string map {\" '} $sram_note]\";" text] != 1} {

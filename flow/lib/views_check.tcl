@@ -45,8 +45,41 @@ foreach line [split [string trim [read $handle]] \n] {
 }
 close $handle
 
-# Read the libraries and the netlist
-flow_read_libraries
+# Read the libraries at SS and FF and the netlist
+# The SRAM views are typical only, so each corner reads the same file, which STA-1140 reports.
+define_corners SS FF
+suppress_message STA 1212
+suppress_message STA 1140
+foreach file [lef_files] {
+    read_lef $file
+}
+
+# Read the clock gates as the sign-off does
+# The kit's ICG cells give their falling CLK to GCLK arc a condition that is always true once
+# scan_en holds the gate open, and that then disables the plain arc as well. In shift mode the
+# worst hold path behind a gate would be lost, so each library is read from a copy without it.
+set gate_condition {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";}
+set mended 0
+foreach corner {SS FF} {
+    set ::corner $corner
+    foreach file [concat [liberty_files $vt_base] [liberty_files $vt_fast] [macro_liberty_files]] {
+        if {[string match *_SEQ_* [file tail $file]]} {
+            set handle [open $file]
+            set text [read $handle]
+            close $handle
+            incr mended [regsub -all $gate_condition $text {\1} text]
+            set file [file join $report_dir views_[file tail $file]]
+            set handle [open $file w]
+            puts -nonewline $handle $text
+            close $handle
+        }
+        read_liberty -corner $corner $file
+    }
+}
+if {$mended == 0} {
+    flow_fail "no clock gate condition found in the SEQ libraries"
+}
+puts "clock gate arcs freed of their condition: $mended"
 read_verilog [need [file join $views_dir $design.v]]
 link_design $design
 set block [ord::get_db_block]
@@ -101,6 +134,31 @@ set height [$master getHeight]
 set dbu [$block getDbUnitsPerMicron]
 puts [format "abstract: %.3f x %.3f um, %d pins" [expr {double($width) / $dbu}] [expr {double($height) / $dbu}] [llength [$master getMTerms]]]
 
+# Check the outline against the frozen die
+lassign $die_area die_x die_y die_right die_top
+set die_width [expr {round(($die_right - $die_x) * $dbu)}]
+set die_height [expr {round(($die_top - $die_y) * $dbu)}]
+puts [format "frozen die: %.3f %.3f %.3f %.3f um" $die_x $die_y $die_right $die_top]
+if {$die_x != 0 || $die_y != 0} {
+    fail "the frozen die does not start at 0 0"
+}
+if {[$master getOrigin] ne {0 0}} {
+    fail "abstract origin is [$master getOrigin] instead of 0 0"
+}
+if {$width != $die_width || $height != $die_height} {
+    fail [format "abstract is %.3f x %.3f um, the frozen die %.3f x %.3f um" \
+        [expr {double($width) / $dbu}] [expr {double($height) / $dbu}] \
+        [expr {double($die_width) / $dbu}] [expr {double($die_height) / $dbu}]]
+}
+foreach {key value} [list die_width_nm $width die_height_nm $height] {
+    if {![dict exists $counts $key]} {
+        flow_fail "no $key in views_counts.txt"
+    }
+    if {round([dict get $counts $key] * $dbu / 1000.0) != $value} {
+        fail "abstract $key is [expr {$value * 1000 / $dbu}], the database [dict get $counts $key]"
+    }
+}
+
 # Check each signal pin against the edge and layer of its interface
 puts "Checking abstract pins"
 set sides [list \
@@ -110,8 +168,11 @@ set sides [list \
     clk_* north $pin_layer_vertical \
     rst_* north $pin_layer_vertical \
     scan_* south $pin_layer_vertical]
+set tech [ord::get_db_tech]
+set top_signal [$tech findLayer [lindex [split $signal_layers -] end]]
 set placed {}
 set supplies {}
+set signal_shapes {}
 foreach mterm [$master getMTerms] {
     set name [$mterm getName]
     set type [$mterm getSigType]
@@ -154,6 +215,10 @@ foreach mterm [$master getMTerms] {
             if {[lindex $expected 0] ni $edges || $layer ne [lindex $expected 1]} {
                 fail "abstract pin $name is on $layer at the [expr {[llength $edges] ? [join $edges /] : "inside"}] edge instead of [lindex $expected 1] at the [lindex $expected 0] edge"
             }
+            if {[[$box getTechLayer] getRoutingLevel] > [$top_signal getRoutingLevel]} {
+                fail "abstract pin $name is on $layer, above the top signal layer [$top_signal getName]"
+            }
+            dict lappend signal_shapes $layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
     }
     if {$boxes == 0} {
@@ -187,28 +252,62 @@ foreach net {VDD VSS} {
     }
 }
 
-# Check the obstructions cover every routing layer
-set obstructed {}
+# Check the obstructions close every routing layer but at the pins
+# An opening is allowed within one routing pitch of a signal pin on its layer, where the chip
+# router reaches the pin. Anything else would let chip wires run into the block.
+set obstructions {}
 foreach box [$master getObstructions] {
     set layer [$box getTechLayer]
     if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
-        dict set obstructed [$layer getName] 1
+        dict lappend obstructions [$layer getName] [odb::newSetFromRect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
 }
-puts "abstract obstructions: [lsort -dictionary [dict keys $obstructed]]"
-foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
-    if {![dict exists $obstructed $layer]} {
-        fail "abstract leaves $layer open"
+set routing_layers {}
+foreach name {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+    lappend routing_layers [$tech findLayer $name]
+}
+set die_set [odb::newSetFromRect 0 0 $width $height]
+set open_layers {}
+foreach layer $routing_layers {
+    set name [$layer getName]
+    set covered [odb::orSets [expr {[dict exists $obstructions $name] ? [dict get $obstructions $name] : {}}]]
+    set uncovered [odb::subtractSet $die_set $covered]
+    set access {}
+    if {[dict exists $signal_shapes $name]} {
+        foreach shape [dict get $signal_shapes $name] {
+            lappend access [odb::newSetFromRect {*}$shape]
+        }
+    }
+    set leak [odb::subtractSet $uncovered [odb::bloatSet [odb::orSets $access] [$layer getPitch]]]
+    set area 0.0
+    set first ""
+    foreach rect [odb::getRectangles $leak] {
+        set area [expr {$area + double([$rect dx]) * [$rect dy] / ($dbu * $dbu)}]
+        if {$first eq ""} {
+            set first [format "%.3f %.3f %.3f %.3f" {*}[lmap value [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] {expr {double($value) / $dbu}}]]
+        }
+    }
+    set opening 0.0
+    foreach rect [odb::getRectangles $uncovered] {
+        set opening [expr {$opening + double([$rect dx]) * [$rect dy] / ($dbu * $dbu)}]
+    }
+    lappend open_layers [format "%s %.3f" $name $opening]
+    if {$area > 0} {
+        fail [format "abstract leaves %.3f um2 of %s open away from the pins, for example %s um" $area $name $first]
     }
 }
+puts "abstract open area by layer (um2, pin access included): [join $open_layers {, }]"
 
 # Read the parasitics against the netlist
 set spef [expr {[info exists ::env(VIEWS_SPEF)] ? $::env(VIEWS_SPEF) : [file join $views_dir $design.spef]}]
 if {$spef eq ""} {
     puts "No SPEF checked (development run)"
 } else {
+    # Read the one SPEF at both corners, since the extraction rules hold one corner
     puts "Checking [file tail $spef]"
-    read_spef [need $spef]
+    foreach corner {SS FF} {
+        read_spef -corner $corner [need $spef]
+    }
     utl::redirectStringBegin
     report_parasitic_annotation -report_unannotated
     set annotation [utl::redirectStringEnd]
@@ -274,10 +373,68 @@ puts "constraints: [join $clocks {, }]"
 if {[llength $clocks] != 2} {
     fail "$design\_$mode.sdc creates [llength $clocks] clocks instead of 2"
 }
-set worst [sta::worst_slack -max]
-puts [format "netlist with %s at SS, %s: worst setup slack %.1f ps" [file tail $sdc] \
-    [expr {$spef ne "" ? [file tail $spef] : "no parasitics"}] $worst]
 
+# Time the netlist as the sign-off does
+# Its sessions run on-chip variation with recovery, removal and clock gating checks, so its
+# worst setup and hold slack can come from any of them.
+sta::set_analysis_type_cmd on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+set slacks [dict create \
+    setup [sta::worst_slack -max -scene SS] \
+    hold [sta::worst_slack -min -scene FF]]
+puts [format "netlist, %s and %s: setup slack %.2f ps at SS, hold slack %.2f ps at FF" [file tail $sdc] \
+    [expr {$spef ne "" ? [file tail $spef] : "no parasitics"}] [dict get $slacks setup] [dict get $slacks hold]]
+
+# Compare with the sign-off's own slack
+# The sign-off extracts the final database afresh with the same rules and via resistance and reads
+# the mode's own constraints, so the views must give its figures to within the tolerance below.
+set tolerance_slack_ps 1.0
+set report [expr {[info exists ::env(VIEWS_SIGNOFF)] ? $::env(VIEWS_SIGNOFF) : ""}]
+if {$report eq "" || ![file exists $report]} {
+    fail "no sign-off report [expr {$report eq "" ? "given" : $report}] to compare the slacks with"
+}
+if {$spef eq ""} {
+    fail "no SPEF, so the sign-off slacks cannot be reproduced"
+}
+if {$spef ne "" && [file exists $report]} {
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+
+    # Refuse a report on another database
+    set odb_hash [lindex [exec sha256sum [file join $build_dir 6_final.odb]] 0]
+    if {![regexp {"inputs":\s*\{([^\}]*)\}} $text -> inputs]} {
+        fail "[file tail $report] lists no inputs"
+    } elseif {![regexp {"[^"]*6_final\.odb":\s*"([0-9a-f]{64})"} $inputs -> judged]} {
+        fail "[file tail $report] did not judge a 6_final.odb"
+    } elseif {$judged ne $odb_hash} {
+        fail "[file tail $report] judged another 6_final.odb than the one the views come from"
+    }
+
+    # Read the figures
+    if {![regexp {"figures":\s*\{([^\}]*)\}} $text -> figures]} {
+        set figures ""
+    }
+    puts [format "%-6s %-7s %12s %12s %12s" check corner views sign-off difference]
+    foreach {check corner} {setup SS hold FF} {
+        set figure "${check}_slack_${mode}_${corner}_ns"
+        if {![regexp "\"$figure\":\\s*(-?\[0-9.eE+-\]+)" $figures -> value]} {
+            fail "[file tail $report] has no figure $figure"
+            continue
+        }
+        set signed [expr {$value * 1000.0}]
+        set difference [expr {[dict get $slacks $check] - $signed}]
+        puts [format "%-6s %-7s %9.2f ps %9.2f ps %9.2f ps" $check $corner [dict get $slacks $check] $signed $difference]
+        if {abs($difference) > $tolerance_slack_ps} {
+            fail [format "%s slack %.2f ps at %s in %s mode, the sign-off %.2f ps (tolerance %.1f ps)" \
+                $check [dict get $slacks $check] $corner $mode $signed $tolerance_slack_ps]
+        }
+    }
+}
+
+puts [format "FLOW views check %s: setup %.2f ps at SS, hold %.2f ps at FF, %d failures" $mode \
+    [dict get $slacks setup] [dict get $slacks hold] [llength $failures]]
 if {[llength $failures]} {
     flow_fail "[llength $failures] view checks failed"
 }
