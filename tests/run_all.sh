@@ -4,11 +4,10 @@ set -u
 cd "$(dirname "$0")/.."
 
 mkdir -p build/ci
-passed=0
-failed=0
-failures=()
+: > build/ci/results
 
 # Run one step with its log
+# Each step writes its result to a file, so that steps run in a background group count too.
 step() {
   local name=$1
   shift
@@ -17,11 +16,10 @@ step() {
   start=$(date +%s)
   echo "test: $name started"
   if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
+    echo "$name passed" >> build/ci/results
     echo "test: $name passed in $(( $(date +%s) - start )) s"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
+    echo "$name FAILED" >> build/ci/results
     tail -n 25 "$log"
     echo "test: $name FAILED in $(( $(date +%s) - start )) s, log in $log"
   fi
@@ -37,6 +35,24 @@ verdict() {
   [ "$status" -eq 0 ] && grep -q -E "^SIGNOFF (PARTIAL|OPEN|PASS)" "$log.out"
 }
 
+# Flow through placement, scan and the floorplan check, beside the RTL tests
+# The flow needs nothing from the RTL tests, so it runs in the background to keep CI within its aim.
+(
+  # Flow through placement, with its constraint, macro and supply checks
+  step flow make place
+
+  # Scan chains by placement, and a shift through every chain
+  step scan make scan
+
+  # Constraints and taps on the placed and stitched database
+  step signoff_early verdict build/ci/signoff_early \
+    signoff run signoff/papr.toml --early build/papr/3_5_scan.odb --out build/signoff/ci-early
+
+  # Floorplan and scan targets, and the check's own failing case
+  step floorplan bash tests/test_check_floorplan.sh
+) &
+flow_group=$!
+
 # Model and unit tests
 step model python3 -m pytest -q -p no:cacheprovider model
 step unit_datapath bash tests/unit/datapath/run.sh
@@ -50,19 +66,16 @@ step signoff_function verdict build/ci/signoff_function \
 # Pass latencies and register file depths
 step latency bash tests/latency/run.sh
 
-# Flow through placement, with its constraint, macro and supply checks
-step flow make place
+wait "$flow_group"
 
-# Scan chains by placement, and a shift through every chain
-step scan make scan
-
-# Constraints and taps on the placed and stitched database
-step signoff_early verdict build/ci/signoff_early \
-  signoff run signoff/papr.toml --early build/papr/3_5_scan.odb --out build/signoff/ci-early
-
-# Floorplan and scan targets, and the check's own failing case
-step floorplan bash tests/test_check_floorplan.sh
-
+# Count the results
+passed=$(grep -c " passed$" build/ci/results || true)
+failed=$(grep -c " FAILED$" build/ci/results || true)
+failures=($(sed -n 's/ FAILED$//p' build/ci/results))
+if [ $((passed + failed)) -ne 10 ]; then
+  echo "tests: $((passed + failed)) results for 10 steps"
+  failed=$((failed + 1))
+fi
 echo
 if [ "$failed" -gt 0 ]; then
   echo "failed steps: ${failures[*]}"
