@@ -133,10 +133,30 @@ global_route -end_incremental
 # With nothing touched the routing stands as it was, and only the fill goes back.
 filler_placement $fill_cells
 global_connect
-if {$touched} {
-    detailed_route \
-        -output_drc [file join $report_dir eco_drc.rpt] \
-        -verbose 1
+# The router can stop with DRT-1231 on a pin of an untouched net that it cannot reach past its
+# routed neighbours. That net's wires are then taken off too, and the route runs again.
+set tries 0
+while {$touched} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc [file join $report_dir eco_drc.rpt] -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+        break
+    }
+    incr tries
+    if {$tries > 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $output all pin_name]} {
+        flow_fail "detailed route of the ECO failed: $message"
+    }
+    set pin_name [string map {\\ ""} $pin_name]
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        flow_fail "DRT-1231 on $pin_name, which names no connected pin"
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    puts "FLOW ECO DRT-1231 on $pin_name: wires of [$net getName] taken off, routing again"
 }
 flow_save 5_3_eco
 
