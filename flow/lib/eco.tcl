@@ -147,8 +147,12 @@ while {$touched} {
     if {$tries > 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $output all pin_name]} {
         flow_fail "detailed route of the ECO failed: $message"
     }
-    set pin_name [string map {\\ ""} $pin_name]
-    set iterm [$block findITerm $pin_name]
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ ""} [string range $pin_name 0 [expr {$slash - 1}]]]]
+    }
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]}]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
         flow_fail "DRT-1231 on $pin_name, which names no connected pin"
     }
