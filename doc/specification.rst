@@ -598,3 +598,97 @@ than 58% of the core outside the macros (the 56% plan and the floorplan
 check's tolerance of two points). Clock trees, hold buffers and repair then
 raise the figure, and a change that adds cells must fit inside the same
 outline.
+
+Size
+----
+
+The plan estimated about 52,000 cells before scan, clock tree and repair,
+for about 50,000 placed cells, with the register file at 32 entries. Trial
+synthesis set 5,797_DEPTH to 16, the smallest accepted depth, and the
+frozen netlist still holds 63,372 standard cells. The table gives them by
+unit. A flat netlist keeps register names only, so each unnamed gate is
+counted in the unit of the nearest register or output port that it feeds
+(``scripts/cell_table.py``). The counts by unit are therefore inferred,
+and the total is exact.
+
+.. list-table:: Standard cells by unit
+   :header-rows: 1
+
+   * - Unit
+     - Plan
+     - Synthesized (RTL 7fcef94)
+     - Placed, run r07
+   * - Input and output stream buffers
+     - 2,000
+     - 2,957
+     - 6,569
+   * - Configuration
+     - 2,500
+     - 2,077
+     - 2,572
+   * - Pass sequencer
+     - 2,000
+     - 2,319
+     - 2,374
+   * - Register file (16 entries; planned at 32)
+     - 18,000
+     - 5,143
+     - 5,797
+   * - Butterfly lane 0
+     - 4,000
+     - 10,054
+     - 9,974
+   * - Butterfly lane 1
+     - 4,000
+     - 9,608
+     - 9,560
+   * - Twiddle table
+     - 3,500
+     - 1,482
+     - 1,447
+   * - Clipper
+     - 12,000
+     - 22,548
+     - 22,606
+   * - Projector
+     - 3,500
+     - 7,164
+     - 7,129
+   * - Reset synchronizers
+     -
+     - 20
+     - 15
+   * - Clock tree buffers
+     -
+     -
+     - 995
+   * - Scan enable tree and scan-out buffers
+     -
+     -
+     - 410
+   * - Hold buffers
+     -
+     -
+     - 30 (5,549 more in the units above)
+   * - Total
+     - 52,000
+     - 63,372
+     - 69,478
+
+The placed counts of each unit include the hold, repair and port buffers
+that serve it, and only the hold buffers on the scan inputs have a row of
+their own. Taps (2,254), fill and decaps are not counted.
+
+The clipper, the two lanes and the projector are about twice their
+estimates, and they set the size. A symbol of four iterations must finish
+in 26,000 cycles (25,545 measured), so the clipper must take four samples
+a cycle, each with a magnitude square, a table lookup and a scaling
+multiply, and each lane must complete a complex multiply every cycle, all
+pipelined for 1.0 GHz at SS within the pass latencies. The smaller register
+file takes back part of that. The planned size is therefore corrected to
+about 68,000 placed cells: the synthesized 63,400, about 1,000 clock-tree
+buffers, 400 scan buffers and 3,700 hold buffers, with repair adding and
+removing a few thousand buffers. Run r07, before the hold work, placed
+69,478 cells with 5,579 hold buffers. Run r08, with the scan chains ordered
+by clock leaf, held 67,709 after global route, with 3,736 hold buffers. No
+cell was added or removed to meet either figure.
