@@ -8,16 +8,19 @@ transmit IFFT. It is a flat hard macro on ASAP7 at 1.0 GHz (clk_core, SS)
 with six SRAM macros and a 16-entry, eight-port register file built from
 standard cells.
 
-![Routed layout of run r06](runs/r06_layout.png)
+![Cells by unit, run r07 after routing](runs/r07_units_routed.png)
 
-The picture shows run r06 after routing (M2 to M7): the two time-grid SRAMs
-on the west and east edges, the input and correction SRAMs along the north
-edge, and the standard-cell band between them.
+The picture shows the routed standard cells of run r07 coloured by unit:
+the two time-grid SRAMs on the west and east edges, the input and
+correction SRAMs along the north edge, and the register file in the middle
+of the band, with the lanes south and west of it and the clipper east.
 
 ## Targets
 
-Figures come from run r06, a `make signoff` in a clean checkout at commit
-e62330a (RTL of commit 7fcef94), unless the row names another run.
+Figures come from run r07, a `make signoff` from a clean checkout at commit
+acdc7b7 (RTL of commit 7fcef94), the last run that signed off, unless the
+row names another run. Run r08 is the first run of the current flow (hold
+work, frozen outline in the settings); it stopped in its ECO route.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -25,43 +28,52 @@ e62330a (RTL of commit 7fcef94), unless the row names another run.
 | Cycles a symbol, ITERATIONS = 4 | 26,000 | 25,545 | bench `workload` |
 | Throughput at REGFILE_DEPTH 16, 32, 48 | equal | 25,545 at each | `tests/latency/run.sh` |
 | Butterfly, clip, projection pass latency | 12, 18, 18 | 11 (12 from word A to B'), 14, 15 | `tests/latency/run.sh` |
-| clk_core and clk_cfg setup at SS, every mode | 0 | +16.9 ps, TNS 0 | sign-off slack, r06 |
-| Hold at FF and SS, every mode | 0 | +5.3 ps at FF, +16.2 ps at SS | sign-off slack, r06 |
-| Register file ports, setup SS and hold FF | 0 | worst +14.5 ps (hold FF); setup +195.7 ps or more | `scripts/regfile_ports.sh`, r06 |
-| Insertion match of the two trees | about 20 ps | 18.4 ps at SS | `scripts/clock_report.sh`, r06 |
-| SRAM clock lead on the register tree | about 50 ps | 41.7 ps or more at SS, 23.3 ps or more at FF | `scripts/clock_report.sh`, r06 |
-| Port registers from their clock's mean | 30 ps | 19.8 ps | sign-off clocks, r06 |
-| Slew, capacitance, port buffers | Liberty's limits | pass; the first ECO left 18 pins of one net at 333.7 ps against 320 at FF, which the ECO's slew repair fixed | sign-off electrical, r06 |
-| Static IR drop per rail, bumps 50 um apart | 3% | 2.03% VDD, 2.65% VSS with 16 um bump pads; 3.66% VSS with point bumps | sign-off ir, r06 |
-| Power on the workload (SRAMs estimated) | | 44.4 mW, of which 28.0 mW SRAM estimates | sign-off power, r06 |
-| DRC, LVS, routing | clean | 0 router markers, DRC clean (44 of 216 windows; stock markers not judged), LVS clean | sign-off, r06 |
-| Outline | 1.6:1 | 178.85 x 111.78 um (1.600), core 174.53 x 107.46 um | r06 |
-| Standard-cell utilization (core less macros) | 56% at the start | 55.9% at the floorplan, 60.7% after global route | `scripts/check_floorplan.py` |
-| Placed standard cells | about 50,000 | 69,478 routed (miss, see below) | r06 |
-| SLVT share | 35% of cells | 3 of 69,478 | `scripts/vt_mix.py`, r06 |
-| Scan chains | 8, one clock each, clk_cfg on chain 7 | 8 chains of 738 to 752 flops, shift test passes on the final netlist | `tests/scan/run.sh` |
-| Control outputs after each reset | known | 38 of 38 checks pass | `tests/reset/run.sh`, r06 |
+| clk_core and clk_cfg setup at SS, every mode | 0 | +16.9 ps, TNS 0 | sign-off slack, r07 |
+| Hold at FF and SS, every mode | 0 | +5.3 ps at FF, +16.2 ps at SS | sign-off slack, r07 |
+| Register file ports, setup SS and hold FF | 0 | worst +14.5 ps (hold FF); setup +195.7 ps or more | `scripts/regfile_ports.sh`, r07 |
+| Insertion match of the two trees | about 20 ps | 18.4 ps at SS | `scripts/clock_report.sh`, r07 |
+| SRAM clock lead on the register tree | about 50 ps | 41.7 ps or more at SS, 23.3 ps or more at FF | `scripts/clock_report.sh`, r07 |
+| Port registers from their clock's mean | 30 ps | 19.8 ps | sign-off clocks, r07 |
+| Slew, capacitance, port buffers | Liberty's limits | pass | sign-off electrical, r07 |
+| Static IR drop per rail, bumps 50 um apart | 3% | 2.03% VDD, 2.65% VSS with 16 um bump pads (estimate: rests on the SRAM power) | sign-off ir, r07 |
+| Power on the workload | | 44.4 mW, an estimate: 28.0 mW of it is SRAM power (17.2 mW from the fakeram views and 10.8 mW from the limits' estimates) | sign-off power, r07 |
+| DRC, LVS, routing | clean | 0 router markers, DRC clean (44 of 216 windows; stock markers not judged), LVS clean (SRAMs as black boxes) | sign-off, r07 |
+| Outline | 1.6:1, at most 19,992 um2 | 178.848 x 111.780 um (1.600), 19,992 um2, core 174.53 x 107.46 um | sign-off goals, r07 |
+| Standard-cell utilization (core less macros) | 56% at the start | 55.9% at the floorplan, 60.7% after global route (59.8% in r08) | `scripts/check_floorplan.py` |
+| Placed standard cells | about 50,000, corrected to about 68,000 | 69,478 (r07); 67,726 after r08's ECO | sign-off, `doc/specification.rst` "Size" |
+| Hold buffers | | 5,579 (r07); 3,753 in r08, of which 324 on scan paths (2,890 in r07) | `scripts/hold_classes.py` |
+| SLVT share | 35% of cells | 3 of 69,478 | `scripts/vt_mix.py`, r07 |
+| Scan chains | 8, one clock each, clk_cfg on chain 7 | 8 chains of 738 to 752 flops, shift test passes on the final netlist | `tests/scan/run.sh`, r07 |
+| Reset registers and control outputs after each reset | known, at the RTL reset value | 46 of 46 checks, 1,635 reset flops (1,228 behind clock gates); fails with every gate enable tied low | `tests/reset/run.sh` on r07's final netlist |
 | Coverage | 90% lines and branches | 99.9% lines, 99.85% branches | sign-off coverage |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | sign-off mutants |
-| Signal layers M1 to M7, supply M8 and M9 | as stated | signals on M2 to M7 (M7 1,077 um), supply pins on M9 | sign-off routing |
+| Signal layers M1 to M7, supply M8 and M9 | as stated | signals on M2 to M7 (M7 1,077 um), supply pins on M9 | sign-off routing, r07 |
+| Hand-off views | built and checked | LEF, Liberty (SS, TT, FF), netlist and SPEF checked against r07's final database and its sign-off slacks (0.00 ps apart) | `make views` on r07's database |
 
 ## Status
 
-Run r06 built every stage from a clean checkout to GDS and ran the full
-sign-off in both modes at SS, TT and FF: SIGNOFF PASS, 28 checks passed,
-and all eight of the project's own checks passed. A first sign-off of the
-same run had failed electrical (one net's slew at FF) and ir (VSS at 3.66%
-with each bump as one point on M9); the ECO stage now repairs slew at both
-corners, and each assumed bump feeds its strap across a 16 um pad. The
-design is 39% over the cell goal, which stays in `signoff/pending`: the
-clipper and the two butterfly lanes must run at the rates that a
-26,000-cycle symbol needs, and about 5,580 hold buffers sit on the SRAM
-inputs, the configuration copies and the scan paths (see `runs/`).
+The block is not signed off at the current flow. Run r07 (commit acdc7b7)
+built every stage from a clean checkout to GDS and gave SIGNOFF PASS in
+both modes at SS, TT and FF (29 checks), with all eight own checks passing,
+and `signoff run signoff/papr.toml --release` also passed on its database.
+Since then the flow has changed: the outline comes from fixed coordinates,
+the register tree hangs on the gate tree (14.9 ps of common-path credit),
+and the scan chains are ordered by clock leaf after the tree, which took
+the hold buffers from 5,579 to 3,753. Its first run, r08, met setup and
+hold after routing, but its ECO route stopped with DRT-1231 and ended on
+296 markers (`runs/r08_hold.rst`), so it has no sign-off. That row stands
+in `signoff/pending`, and no release has been tagged: the tag waits for a
+run of the current flow that signs off.
 
-The RTL is frozen at commit 7fcef94, with the outline above (die 178.848 x
-111.780 um, core 18,755 um2), which `doc/specification.rst` records. From
-here an RTL change needs a reason from a report, a review or a failing
-test, named in its commit message.
+Closed: the outline fixed in the flow and held by the floorplan check; the
+corrected size plan; the reset simulation judging every reset register;
+the hand-off view checks; CI within its aim. Open: the ECO route of the
+current flow (`eco_route`); the configuration copies (2,430 hold buffers
+in r08) and input ports (678), which are left as planned.
+
+The RTL is frozen at commit 7fcef94, with the outline above, which
+`doc/specification.rst` records. From here an RTL change needs a reason
+from a report, a review or a failing test, named in its commit message.
 
 The two surviving control mutants (`u_sequencer.input_enable` and a term
 of `u_sequencer.correction_read` stuck at 1) only add reads of an SRAM that
@@ -77,10 +89,10 @@ size of the noise transform but not its resolution, and STEP below 2.0
 limits what 16 reserved tones can take in one iteration.
 
 Known weaknesses: the throughput margin is 1.75%; the insertion match of
-the two trees is 18.4 ps against about 20; the four-state reset simulation
-judges only the control outputs and also passes with every clock-gate
-enable tied low, so the gated flops rest on the gate-level runs; the IR
-figure rests on the bump pad assumption stated in `doc/integration.rst`.
+the two trees is 18.4 ps against about 20; the IR figure rests on the bump
+pad assumption stated in `doc/integration.rst`; in r08 the clk_core tree's
+spread at SS grew from 44.8 to 64.6 ps, which cost setup margin and added
+configuration-copy hold buffers.
 
 ## Tools
 
@@ -100,13 +112,16 @@ It runs the model tests, the unit benches, `signoff run signoff/papr.toml
 --only lock,design,bench,coverage,mutants`, the pass-latency script, the flow
 through placement with its constraint, macro and supply checks,
 `signoff run --early` on the placed database, and the floorplan and scan
-target check with its own failing case.
+target check with its own failing cases. The flow steps run beside the RTL
+tests; a fresh clone with an empty HOME took 847 s (about 14 minutes)
+while a routing run shared the machine.
 
     make synth                  # synthesis with scan flops, build/papr/1_synth.v
     make place                  # floorplan, power grid, placement and repair
     make place REGFILE_DEPTH=32 # another depth (16 to 48, a multiple of 8)
     make gds                    # scan, clock trees, routes, ECO, build/papr/6_final.gds
     make signoff                # every stage to GDS, the sign-off command and the own checks
+    make units                  # pictures by unit, cell table and hold buffers by class
     make views                  # hand-off views in build/papr/views/
 
 `make signoff` takes about three hours on eight threads (detailed route
