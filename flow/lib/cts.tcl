@@ -48,6 +48,60 @@ proc pin_arrival {pin corner} {
     return ""
 }
 
+# Move a tap buffer along tree nets until a clock pin arrives within a tolerance of a target
+# Each try takes the tree net whose arrival and distance best give the target without passing it.
+# A try that arrives late by more than the tolerance moves on, and the miss corrects the estimate
+# for the next try. Gives the last miss in ps, or "" when no net served.
+proc hang_tap {tap pin target tolerance candidates stage_delay title} {
+    set tried {}
+    for {set try 0} {$try < 6} {incr try} {
+        set choice ""
+        set choice_cost 1e30
+        foreach candidate $candidates {
+            lassign $candidate net arrival distance
+            set estimate [expr {$arrival + $stage_delay + 0.2 * $distance}]
+            if {$net in $tried || $estimate > $target + $tolerance} {
+                continue
+            }
+            set cost [expr {$target - $estimate + 0.3 * $distance}]
+            if {$cost < $choice_cost} {
+                set choice $candidate
+                set choice_cost $cost
+            }
+        }
+        if {$choice eq ""} {
+            return ""
+        }
+        lassign $choice net arrival distance x y
+        lappend tried $net
+        [$tap findITerm A] disconnect
+        [$tap findITerm A] connect $net
+        $tap setLocation $x $y
+        $tap setPlacementStatus PLACED
+        estimate_parasitics -placement
+        set miss [expr {[pin_arrival $pin ss] - $target}]
+        puts [format "%s from %s (%.1f ps, %.0f um): %+.1f ps from the target" $title [$net getName] $arrival $distance $miss]
+        if {$miss <= $tolerance} {
+            return $miss
+        }
+        set stage_delay [expr {$target + $miss - $arrival - 0.2 * $distance}]
+    }
+    return ""
+}
+
+# Put delay buffers ahead of a load pin until a clock pin is no longer early
+proc delay_to_target {load_pin pin target tolerance miss limit location name title} {
+    set delays 0
+    while {$miss < -$tolerance && $delays < $limit} {
+        insert_buffer -buffer_cell $::branch_delay_buffer -load_pins $load_pin -location $location \
+            -buffer_name $name -net_name ${name}_net
+        incr delays
+        estimate_parasitics -placement
+        set miss [expr {[pin_arrival $pin ss] - $target}]
+        puts [format "%s with %d delay buffers: %+.1f ps from the target" $title $delays $miss]
+    }
+}
+
 # Give the mean register arrival of a clock in ps at one corner
 proc clock_mean {clock corner} {
     lassign [::clock_arrival::measure $clock] name pins means
@@ -385,55 +439,12 @@ if {$register_root ne "" && $gate_root ne ""} {
     $tap_net setSigType CLOCK
     [$tap findITerm Y] connect $tap_net
     [$register_root findITerm A] connect $tap_net
-    set stage_delay 25.0
-    set tried {}
-    set miss ""
-    for {set try 0} {$try < 6} {incr try} {
-        set choice ""
-        set choice_cost 1e30
-        foreach candidate $candidates {
-            lassign $candidate net arrival distance
-            set estimate [expr {$arrival + $stage_delay + 0.2 * $distance}]
-            if {$net in $tried || $estimate > $root_target + $register_tree_tolerance_ps} {
-                continue
-            }
-            set cost [expr {$root_target - $estimate + 0.3 * $distance}]
-            if {$cost < $choice_cost} {
-                set choice $candidate
-                set choice_cost $cost
-            }
-        }
-        if {$choice eq ""} {
-            break
-        }
-        lassign $choice net arrival distance x y
-        lappend tried $net
-        [$tap findITerm A] disconnect
-        [$tap findITerm A] connect $net
-        $tap setLocation $x $y
-        $tap setPlacementStatus PLACED
-        estimate_parasitics -placement
-        set miss [expr {[pin_arrival $root_pin ss] - $root_target}]
-        puts [format "Register tree from %s (%.1f ps, %.0f um): %+.1f ps from the chain's arrival" [$net getName] $arrival $distance $miss]
-        if {$miss <= $register_tree_tolerance_ps} {
-            break
-        }
-        set stage_delay [expr {$root_target + $miss - $arrival - 0.2 * $distance}]
-        set miss ""
-    }
+    set miss [hang_tap $tap $root_pin $root_target $register_tree_tolerance_ps $candidates 25.0 "Register tree"]
     if {$miss eq ""} {
         flow_fail "no gate-tree net reaches the register tree's root in time"
     }
-    set delays 0
-    while {$miss < -$register_tree_tolerance_ps && $delays < 8} {
-        insert_buffer -buffer_cell $branch_delay_buffer -load_pins $root_pin \
-            -location [list [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]] \
-            -buffer_name register_tree_delay -net_name register_tree_delay_net
-        incr delays
-        estimate_parasitics -placement
-        set miss [expr {[pin_arrival $root_pin ss] - $root_target}]
-        puts [format "Register tree with %d delay buffers: %+.1f ps from the chain's arrival" $delays $miss]
-    }
+    delay_to_target $root_pin $root_pin $root_target $register_tree_tolerance_ps $miss 8 \
+        [list [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]] register_tree_delay "Register tree"
 } else {
     puts "No delay chain at the root of clk_core"
 }
@@ -531,10 +542,8 @@ while {[llength $queue]} {
 
 # Hang each SRAM on the register tree
 # A tap buffer beside a tree net's driver keeps the long wire off the trunk, and a buffer at the
-# macro gives the clock pin a sharp edge. Each try moves the tap to the tree net whose arrival
-# and distance best give the target without passing it. A try that arrives late by more than
-# the tolerance moves on, and the miss corrects the estimate for the next try. One that arrives
-# early gets delay buffers in front of the macro's buffer.
+# macro gives the clock pin a sharp edge. A macro that arrives early gets delay buffers in front
+# of its buffer.
 set sram_clock_pins {}
 set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
 set target [expr {[clock_mean clk_core ss] - $sram_clock_advance_ps}]
@@ -566,54 +575,12 @@ foreach iterm $sram_iterms {
     set buffer_net [add_clock_buffer $buffer_master sram_clock_$name $buffer_x $pin_y $tap_net]
     set tap [$block findInst sram_tap_$name]
     $iterm connect $buffer_net
-    set stage_delay 45.0
-    set tried {}
-    set miss ""
-    for {set try 0} {$try < 6} {incr try} {
-        set choice ""
-        set choice_cost 1e30
-        foreach candidate $candidates {
-            lassign $candidate net arrival distance
-            set estimate [expr {$arrival + $stage_delay + 0.2 * $distance}]
-            if {$net in $tried || $estimate > $target + $sram_clock_tolerance_ps} {
-                continue
-            }
-            set cost [expr {$target - $estimate + 0.3 * $distance}]
-            if {$cost < $choice_cost} {
-                set choice $candidate
-                set choice_cost $cost
-            }
-        }
-        if {$choice eq ""} {
-            break
-        }
-        lassign $choice net arrival distance x y
-        lappend tried $net
-        [$tap findITerm A] disconnect
-        [$tap findITerm A] connect $net
-        $tap setLocation $x $y
-        estimate_parasitics -placement
-        set miss [expr {[pin_arrival $pin ss] - $target}]
-        puts [format "SRAM %s from %s (%.1f ps, %.0f um): %+.1f ps from the target" $inst_name [$net getName] $arrival $distance $miss]
-        if {$miss <= $sram_clock_tolerance_ps} {
-            break
-        }
-        set stage_delay [expr {$target + $miss - $arrival - 0.2 * $distance}]
-        set miss ""
-    }
+    set miss [hang_tap $tap $pin $target $sram_clock_tolerance_ps $candidates 45.0 "SRAM $inst_name"]
     if {$miss eq ""} {
         flow_fail "no tree net gives SRAM $inst_name its clock ahead of the target"
     }
-    set delays 0
-    while {$miss < -$sram_clock_tolerance_ps && $delays < 4} {
-        insert_buffer -buffer_cell $branch_delay_buffer -load_pins [get_pins sram_clock_$name/A] \
-            -location [list [expr {double($buffer_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
-            -buffer_name sram_delay -net_name sram_delay_net
-        incr delays
-        estimate_parasitics -placement
-        set miss [expr {[pin_arrival $pin ss] - $target}]
-        puts [format "SRAM %s with %d delay buffers: %+.1f ps from the target" $inst_name $delays $miss]
-    }
+    delay_to_target [get_pins sram_clock_$name/A] $pin $target $sram_clock_tolerance_ps $miss 4 \
+        [list [expr {double($buffer_x) / $dbu}] [expr {double($pin_y) / $dbu}]] sram_delay "SRAM $inst_name"
     lappend sram_clock_pins $pin
 }
 
