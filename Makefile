@@ -191,13 +191,14 @@ $(BUILD)/5_2_route.spef: $(STAMPS)/extract
 	$(call run,5_2_extract,$(OPENROAD) flow/lib/extract.tcl)
 
 # ECO on the routed database, with routed parasitics at SS and FF
-ECO_IN = flow/lib/eco.tcl $(FLOW_BLOCK)/eco.tcl $(FLOW_BLOCK)/route.tcl $(LIB) $(SDC_ALL) $(BUILD)/5_2_route.odb \
+ECO_IN = flow/lib/eco.tcl flow/lib/eco_route.sh $(FLOW_BLOCK)/eco.tcl $(FLOW_BLOCK)/route.tcl $(LIB) $(SDC_ALL) $(BUILD)/5_2_route.odb \
 	$(BUILD)/5_2_route.spef
 $(STAMPS)/eco: $(ECO_IN) FORCE
 	$(call stamp,$(ECO_IN),threads=$(THREADS))
 
 $(BUILD)/5_3_eco.odb: $(STAMPS)/eco
 	$(call run,5_3_eco,$(OPENROAD) flow/lib/eco.tcl)
+	$(call run,5_3_eco_route,bash flow/lib/eco_route.sh)
 
 # Final database, DEF, netlist and the flow's own extraction
 FINAL_IN = flow/lib/final.tcl $(FLOW_BLOCK)/route.tcl $(LIB) $(SDC_ALL) $(BUILD)/5_3_eco.odb

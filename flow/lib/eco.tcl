@@ -22,7 +22,10 @@ foreach corner {SS FF} {
 # The port budgets in the SDC follow the mean clock arrival once the tree is built.
 set ::clock_tree_built 1
 set ::corner SS
-read_db [file join $build_dir 5_2_route.odb]
+# The repair runs in one session and saves its database. The route then runs in sessions of its
+# own, because a detailed route that stops with an error leaves its partial wiring behind.
+set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "repair"}]
+read_db [file join $build_dir [expr {$step eq "route" ? "5_3_eco_repair.odb" : "5_2_route.odb"}]]
 flow_read_sdc
 flow_set_rc
 flow_dont_use
@@ -72,6 +75,61 @@ proc net_signatures {} {
         dict set signatures [$net getName] [lsort $pins]
     }
     return $signatures
+}
+
+# Route the touched nets
+# The router can stop with DRT-1231 on a pin of an untouched net that it cannot reach past its
+# routed neighbours. That net is then added to the list of nets whose wires come off, and the
+# session ends with code 3 so that the route runs again from the repaired database.
+if {$step eq "route"} {
+    set extra_file [file join $build_dir 5_3_eco_extra_nets.txt]
+    set extra {}
+    if {[file exists $extra_file]} {
+        set file [open $extra_file]
+        set extra [split [string trim [read $file]] \n]
+        close $file
+    }
+    foreach name $extra {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            puts "FLOW ECO wires of $name taken off after an earlier DRT-1231"
+        }
+    }
+    set file [open [file join $build_dir 5_3_eco_touched.txt]]
+    set touched [string trim [read $file]]
+    close $file
+    if {$touched} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc [file join $report_dir eco_drc.rpt] -verbose 1} message]
+        set output [utl::teeStringEnd]
+        if {$failed} {
+            if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $output all pin_name]} {
+                flow_fail "detailed route of the ECO failed: $message"
+            }
+            set slash [string last / $pin_name]
+            set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+            set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]}]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getName] in $extra} {
+                flow_fail "DRT-1231 on $pin_name again, or on no connected pin"
+            }
+            set file [open $extra_file a]
+            puts $file [[$iterm getNet] getName]
+            close $file
+            puts "FLOW ECO DRT-1231 on $pin_name: [[$iterm getNet] getName] goes on the list, routing again"
+            exit 3
+        }
+    }
+    flow_save 5_3_eco
+
+    # Time the result with fresh parasitics
+    # The database is saved already, so the extraction here changes nothing that is kept.
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file [file join $platform_dir $extraction_rules]
+    write_spef [file join $build_dir 5_3_eco.spef]
+    read_parasitics [file join $build_dir 5_3_eco.spef]
+    report_eco "ECO"
+    exit
 }
 
 file delete [file join $report_dir eco.txt]
@@ -129,45 +187,11 @@ dict for {name pins} $after {
 puts "FLOW ECO nets rerouted: $touched"
 global_route -end_incremental
 
-# Route the touched nets and fill again
+# Fill again and save for the route
 # With nothing touched the routing stands as it was, and only the fill goes back.
 filler_placement $fill_cells
 global_connect
-# The router can stop with DRT-1231 on a pin of an untouched net that it cannot reach past its
-# routed neighbours. That net's wires are then taken off too, and the route runs again.
-set tries 0
-while {$touched} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc [file join $report_dir eco_drc.rpt] -verbose 1} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-        break
-    }
-    incr tries
-    if {$tries > 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $output all pin_name]} {
-        flow_fail "detailed route of the ECO failed: $message"
-    }
-    set slash [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ ""} [string range $pin_name 0 [expr {$slash - 1}]]]]
-    }
-    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]}]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        flow_fail "DRT-1231 on $pin_name, which names no connected pin"
-    }
-    set net [$iterm getNet]
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    puts "FLOW ECO DRT-1231 on $pin_name: wires of [$net getName] taken off, routing again"
-}
-flow_save 5_3_eco
-
-# Time the result with fresh parasitics
-# The database is saved already, so the extraction here changes nothing that is kept.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file [file join $platform_dir $extraction_rules]
-write_spef [file join $build_dir 5_3_eco.spef]
-read_parasitics [file join $build_dir 5_3_eco.spef]
-report_eco "ECO"
+set file [open [file join $build_dir 5_3_eco_touched.txt] w]
+puts $file $touched
+close $file
+flow_save 5_3_eco_repair
