@@ -617,43 +617,43 @@ and the total is exact.
    * - Unit
      - Plan
      - Synthesized (RTL 7fcef94)
-     - Placed, run r07
+     - Placed, run r08
    * - Input and output stream buffers
      - 2,000
      - 2,957
-     - 6,569
+     - 6,048
    * - Configuration
      - 2,500
      - 2,077
-     - 2,572
+     - 2,459
    * - Pass sequencer
      - 2,000
      - 2,319
-     - 2,374
+     - 2,229
    * - Register file (16 entries; planned at 32)
      - 18,000
      - 5,143
-     - 5,797
+     - 5,363
    * - Butterfly lane 0
      - 4,000
      - 10,054
-     - 9,974
+     - 9,874
    * - Butterfly lane 1
      - 4,000
      - 9,608
-     - 9,560
+     - 9,599
    * - Twiddle table
      - 3,500
      - 1,482
-     - 1,447
+     - 1,436
    * - Clipper
      - 12,000
      - 22,548
-     - 22,606
+     - 22,287
    * - Projector
      - 3,500
      - 7,164
-     - 7,129
+     - 6,955
    * - Reset synchronizers
      -
      - 20
@@ -661,19 +661,19 @@ and the total is exact.
    * - Clock tree buffers
      -
      -
-     - 995
+     - 1,014
    * - Scan enable tree and scan-out buffers
      -
      -
-     - 410
+     - 408
    * - Hold buffers
      -
      -
-     - 30 (5,549 more in the units above)
+     - 39 (3,714 more in the units above)
    * - Total
      - 52,000
      - 63,372
-     - 69,478
+     - 67,726
 
 The placed counts of each unit include the hold, repair and port buffers
 that serve it, and only the hold buffers on the scan inputs have a row of
@@ -688,7 +688,7 @@ pipelined for 1.0 GHz at SS within the pass latencies. The smaller register
 file takes back part of that. The planned size is therefore corrected to
 about 68,000 placed cells: the synthesized 63,400, about 1,000 clock-tree
 buffers, 400 scan buffers and 3,700 hold buffers, with repair adding and
-removing a few thousand buffers. Run r07, before the hold work, placed
-69,478 cells with 5,579 hold buffers. Run r08, with the scan chains ordered
-by clock leaf, held 67,709 after global route, with 3,736 hold buffers. No
-cell was added or removed to meet either figure.
+removing a few thousand buffers. Run r08 placed 67,726 cells with 3,753
+hold buffers; run r07, before the scan chains were ordered by clock leaf,
+placed 69,478 with 5,579. No cell was added or removed to meet either
+figure.

@@ -112,23 +112,25 @@ project's own figure (cells and taps over the core less the macros).
      - 60.7% after global route
 
    * - r08
-     - 851fe93 (ECO stage 4a7080b), RTL 7fcef94
-     - ECO route, stopped on 296 markers; no sign-off
+     - 851fe93 (ECO and later stages 36de86e), RTL 7fcef94
+     - GDS and full sign-off, SIGNOFF PASS
      - 67,726
      - 178.85 x 111.78
-     - +9.6 routed (flow)
+     - +9.6
      - 0
-     - +6.0 ps at FF (flow)
+     - +6.0 ps at FF
      - 0
-     - 0 routed, 296 after the ECO
-     - not run
+     - 0
+     - 8,610
      - 59.8% after global route
 
 Records: ``r01_trial.rst``, ``r02_depth16.rst``, ``r03_scan.rst``,
 ``r04_clock.rst``, ``r05_checks.rst``, ``r06_signoff.rst``,
 ``r07_baseline.rst`` and ``r08_hold.rst``, with the routed picture
-``r06_layout.png``, r07's pictures by unit (``r07_units_placed.png``,
-``r07_units_routed.png``) and r08's chains (``r08_scan_chains.rpt``). ``signoff.csv`` holds the figures that
+``r06_layout.png``, the pictures by unit of r07 and r08
+(``r07_units_placed.png``, ``r07_units_routed.png``,
+``r08_units_placed.png``, ``r08_units_routed.png``) and r08's chains
+(``r08_scan_chains.rpt``). ``signoff.csv`` holds the figures that
 the sign-off command recorded for r06. The
 placement picture of r03 is ``r03_place.png`` and its chains are listed in
 ``r03_scan_chains.rpt``.

@@ -1,13 +1,13 @@
-r08: hold at its causes, stopped in the ECO route
-================================================
+r08: hold at its causes, signed off
+===================================
 
 Run r08 is ``make signoff`` from a clean checkout at commit 851fe93, with
 eight threads and an empty build folder. It is the first run of the flow
 with the frozen outline in the settings, the register tree hung on the
 gate tree, the scan chains ordered by clock leaf after the tree, and the
-scan pin pairs spread along the south edge. It reached the detailed route
-with 0 markers and met setup and hold there, but its ECO route did not
-converge, so it has no sign-off and r07 stays the signed-off run.
+scan pin pairs spread along the south edge. Its ECO route stopped twice
+with DRT-1231 and then routed clean in sessions of its own, and the run
+gave SIGNOFF PASS (28 checks) with all eight own checks passing.
 
 Clock root
 ----------
@@ -48,11 +48,8 @@ Scan chains
 Chains are stitched by placement before the tree, as before, and again
 once the tree is built, each taking whole clock leaves in turn
 (``runs/r08_scan_chains.rpt``): 729 to 752 flops a chain, 38 to 110 leaf
-changes a chain, 1.8 to 3.7 mm of chain wire. The scan shift simulation
-passed on all eight chains of a trial clock stage with the same chain code
-on r07's placement (742 to 752 flops a chain); it did not run on r08's own
-databases, which have no final netlist.
-No lock-up latch was needed.
+changes a chain, 1.8 to 3.7 mm of chain wire. No lock-up latch was
+needed, since hold repair covers the leaf changes.
 
 SRAM clock lead
 ---------------
@@ -110,9 +107,9 @@ a buffer serves both an SI pin and another path, so part of r07's scan
 class also served the configuration copies. The configuration class grew
 because clk_core's mean insertion rose by about 11 ps at SS against
 clk_cfg (clk_cfg now leads by 6.9 ps at SS), and the functional class grew
-with the wider spread of clk_core. Both are left, as planned. The flow's
-figures for r08 time the functional constraints with scan_en free, which
-covers the shift paths at 1 GHz, and are not sign-off's.
+with the wider spread of clk_core. Both are left, as planned. The r08
+column's slacks are the flow's own, which time the functional constraints
+with scan_en free; sign-off's follow below.
 
 ECO route
 ---------
@@ -122,14 +119,89 @@ and its detailed route stopped in the second iteration::
 
    [ERROR DRT-1231] Pin u_regfile.read_data\[142\]$_DFF_P_/D does not have access point
 
-The ECO stage now takes the wires of that pin's net off and routes again
-in the same session. That route ran its 64 iterations and ended on 296
-markers (283 metal spacing; VDD or VSS is named 216 times among their sources), the
-count that the stopped route had reached when it stopped, so the stopped
-route's partial wiring stays in the database. The next step is to restart
-the route from a database saved before the first attempt, in a session of
-its own, and to find which new cell takes the flop's pin access.
+A first fix took that pin's net off and routed again in the same session.
+That route ran its 64 iterations and ended on 296 markers (283 metal
+spacing), the count that the stopped route had reached, because a route
+stopped by an error leaves its partial wiring in the database. The ECO now
+saves its repaired database, and each route runs in a session of its own
+from it, with the wires off every net that an earlier session could not
+reach. The second session routed clean::
 
-Not run for r08: a sign-off with 0 routing markers, and therefore the
-views and the release bars. The unit pictures and the size table in the
-specification use r07.
+   eco_route: session 2
+   FLOW ECO wires of u_regfile._1197_ taken off after an earlier DRT-1231
+   [INFO DRT-0199]   Number of violations = 0.
+   FLOW ECO            setup SS     9.6 ps, hold FF     6.0 ps, hold SS    18.6 ps, cells 137735
+
+The flow commits moved during the run. The stages up to the detailed route
+are those of commit 851fe93; the ECO, the final views and the sign-off are
+those of commit 36de86e and later, with the clock stage's file kept at
+851fe93 so that its stamp stood (the later change to that file only moves
+two loops into procedures, and on r08's stitched database gave the same
+taps, misses and delay buffers).
+
+Sign-off
+--------
+
+::
+
+   SIGNOFF PASS papr: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
+   signoff: 8 passed, 0 failed
+
+The lock is not applicable in the run's own checkout, which has no shared
+lock beside it; ``signoff lock`` passed in the working checkout with the
+same limits. From the sign-off timing reports (``scripts/worst_paths.py``)::
+
+   func setup at SS: slack +9.6 ps
+      Startpoint: u_sequencer.process_grid$_SDFFE_PP0P_
+      Endpoint: u_projector.correction_word1[15]$_DFFE_PP_
+   func hold at FF: slack +6.0 ps
+      Startpoint: u_in_stream.config0[86]$_DFF_P_
+      Endpoint: u_in_stream.config1[10]$_DFF_P_
+           0.2160 v u_in_stream.config0[86]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+           0.2310 v hold6224/Y (BUFx2_ASAP7_75t_L)
+           0.2313 v u_in_stream.config1[10]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)
+   shift setup at SS: slack +914.9 ps (rst_core_n to its synchronizer)
+   shift hold at FF: slack +6.0 ps, the same scan path as in func
+
+.. list-table:: Sign-off figures against r07
+   :header-rows: 1
+
+   * - Figure
+     - r07
+     - r08
+   * - Setup at SS (func)
+     - +16.9 ps
+     - +9.6 ps
+   * - Hold at FF and SS (both modes)
+     - +5.3, +16.2 ps
+     - +6.0, +18.6 ps
+   * - Placed cells, hold buffers
+     - 69,478, 5,579
+     - 67,726, 3,753
+   * - Wire length
+     - 364,103 um
+     - 353,972 um
+   * - Power on the workload (estimate)
+     - 44.4 mW
+     - 44.3 mW
+   * - IR drop VDD, VSS (estimate)
+     - 2.03%, 2.65%
+     - 2.05%, 2.65%
+   * - Port registers from their clock's mean
+     - 19.8 ps
+     - 14.3 ps
+   * - Tree match, SRAM lead at SS and FF
+     - 18.4, 41.7, 23.3 ps
+     - 18.2, 45.6, 25.3 ps
+   * - Register file ports, worst
+     - +14.5 ps
+     - +6.4 ps
+   * - SLVT cells
+     - 3
+     - 38
+
+The scan shift simulation passed on all eight chains of the final netlist
+(729 to 752 flops), and the four-state reset simulation passed 46 of 46
+checks with 1,635 reset flops judged. The pictures by unit of the placed
+and routed databases are ``r08_units_placed.png`` and
+``r08_units_routed.png``.
