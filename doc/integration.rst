@@ -8,15 +8,15 @@ the IFFT on the east edge, is configured over AXI4-Lite on the north edge,
 and is tested through eight scan chains on the south edge. These notes list
 what you must provide at chip level for the block's own sign-off to hold.
 
-Figures that come from a run carry the run's name. Run r07
-(``runs/r07_baseline.rst``) is the last run that signed off, and it rebuilt
-run r06's database exactly, so figures of either hold for it. Its sign-off
-report and views give the figures that r06 did not record. The table at
-the end lists every such figure with its source. The current flow, first
-run as r08, orders the scan chains by clock leaf and spreads the scan pin
-pairs along the south edge, so its chain lengths and scan pin positions
-differ from those given here (``runs/r08_scan_chains.rpt``); r08 has no
-sign-off yet.
+Figures that come from a run carry the run's name. Release 1.0 is run r08
+(``runs/r08_release.rst``), whose sign-off figures and view checks are in
+its records. The figures below come from run r07
+(``runs/r07_baseline.rst``), which rebuilt run r06's database exactly, and
+the table at the end lists each with its source. Run r08 orders the scan
+chains by clock leaf and spreads the scan pin pairs along the south edge,
+so its chain lengths (``runs/r08_scan_chains.rpt``), scan pin positions,
+slacks and insertion delays differ from those given here. Take the pin
+positions from r08's ``papr.lef`` and the timing from its Liberty views.
 
 Pins and budgets
 ----------------

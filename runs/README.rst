@@ -126,7 +126,8 @@ project's own figure (cells and taps over the core less the macros).
 
 Records: ``r01_trial.rst``, ``r02_depth16.rst``, ``r03_scan.rst``,
 ``r04_clock.rst``, ``r05_checks.rst``, ``r06_signoff.rst``,
-``r07_baseline.rst`` and ``r08_hold.rst``, with the routed picture
+``r07_baseline.rst``, ``r08_hold.rst`` and the release record
+``r08_release.rst``, with the routed picture
 ``r06_layout.png``, the pictures by unit of r07 and r08
 (``r07_units_placed.png``, ``r07_units_routed.png``,
 ``r08_units_placed.png``, ``r08_units_routed.png``) and r08's chains

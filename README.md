@@ -8,19 +8,19 @@ transmit IFFT. It is a flat hard macro on ASAP7 at 1.0 GHz (clk_core, SS)
 with six SRAM macros and a 16-entry, eight-port register file built from
 standard cells.
 
-![Cells by unit, run r07 after routing](runs/r07_units_routed.png)
+![Cells by unit, run r08 after routing](runs/r08_units_routed.png)
 
-The picture shows the routed standard cells of run r07 coloured by unit:
+The picture shows the routed standard cells of run r08 coloured by unit:
 the two time-grid SRAMs on the west and east edges, the input and
 correction SRAMs along the north edge, and the register file in the middle
 of the band, with the lanes south and west of it and the clipper east.
 
 ## Targets
 
-Figures come from run r07, a `make signoff` from a clean checkout at commit
-acdc7b7 (RTL of commit 7fcef94), the last run that signed off, unless the
-row names another run. Run r08 is the first run of the current flow (hold
-work, frozen outline in the settings); it stopped in its ECO route.
+Figures come from run r08, a `make signoff` from a clean checkout with the
+stages to the detailed route at commit 851fe93 and the ECO, final views and
+sign-off at commit 36de86e (RTL of commit 7fcef94), unless the row names
+another run. Release 1.0 (tag `v1.0`) carries these figures.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -28,48 +28,45 @@ work, frozen outline in the settings); it stopped in its ECO route.
 | Cycles a symbol, ITERATIONS = 4 | 26,000 | 25,545 | bench `workload` |
 | Throughput at REGFILE_DEPTH 16, 32, 48 | equal | 25,545 at each | `tests/latency/run.sh` |
 | Butterfly, clip, projection pass latency | 12, 18, 18 | 11 (12 from word A to B'), 14, 15 | `tests/latency/run.sh` |
-| clk_core and clk_cfg setup at SS, every mode | 0 | +16.9 ps, TNS 0 | sign-off slack, r07 |
-| Hold at FF and SS, every mode | 0 | +5.3 ps at FF, +16.2 ps at SS | sign-off slack, r07 |
-| Register file ports, setup SS and hold FF | 0 | worst +14.5 ps (hold FF); setup +195.7 ps or more | `scripts/regfile_ports.sh`, r07 |
-| Insertion match of the two trees | about 20 ps | 18.4 ps at SS | `scripts/clock_report.sh`, r07 |
-| SRAM clock lead on the register tree | about 50 ps | 41.7 ps or more at SS, 23.3 ps or more at FF | `scripts/clock_report.sh`, r07 |
-| Port registers from their clock's mean | 30 ps | 19.8 ps | sign-off clocks, r07 |
-| Slew, capacitance, port buffers | Liberty's limits | pass | sign-off electrical, r07 |
-| Static IR drop per rail, bumps 50 um apart | 3% | 2.03% VDD, 2.65% VSS with 16 um bump pads (estimate: rests on the SRAM power) | sign-off ir, r07 |
-| Power on the workload | | 44.4 mW, an estimate: 28.0 mW of it is SRAM power (17.2 mW from the fakeram views and 10.8 mW from the limits' estimates) | sign-off power, r07 |
-| DRC, LVS, routing | clean | 0 router markers, DRC clean (44 of 216 windows; stock markers not judged), LVS clean (SRAMs as black boxes) | sign-off, r07 |
-| Outline | 1.6:1, at most 19,992 um2 | 178.848 x 111.780 um (1.600), 19,992 um2, core 174.53 x 107.46 um | sign-off goals, r07 |
-| Standard-cell utilization (core less macros) | 56% at the start | 55.9% at the floorplan, 60.7% after global route (59.8% in r08) | `scripts/check_floorplan.py` |
-| Placed standard cells | about 50,000, corrected to about 68,000 | 69,478 (r07); 67,726 after r08's ECO | sign-off, `doc/specification.rst` "Size" |
-| Hold buffers | | 5,579 (r07); 3,753 in r08, of which 324 on scan paths (2,890 in r07) | `scripts/hold_classes.py` |
-| SLVT share | 35% of cells | 3 of 69,478 | `scripts/vt_mix.py`, r07 |
-| Scan chains | 8, one clock each, clk_cfg on chain 7 | 8 chains of 738 to 752 flops, shift test passes on the final netlist | `tests/scan/run.sh`, r07 |
-| Reset registers and control outputs after each reset | known, at the RTL reset value | 46 of 46 checks, 1,635 reset flops (1,228 behind clock gates); fails with every gate enable tied low | `tests/reset/run.sh` on r07's final netlist |
+| clk_core and clk_cfg setup at SS, every mode | 0 | +9.6 ps, TNS 0 | sign-off slack |
+| Hold at FF and SS, every mode | 0 | +6.0 ps at FF, +18.6 ps at SS | sign-off slack |
+| Register file ports, setup SS and hold FF | 0 | worst hold +6.4 ps at FF; setup +227.6 ps or more | `scripts/regfile_ports.sh` |
+| Insertion match of the two trees | about 20 ps | 18.2 ps at SS | `scripts/clock_report.sh` |
+| SRAM clock lead on the register tree | about 50 ps | 45.6 ps or more at SS, 25.3 ps or more at FF | `scripts/clock_report.sh` |
+| Port registers from their clock's mean | 30 ps | 14.3 ps | sign-off clocks |
+| Slew, capacitance, port buffers | Liberty's limits | pass | sign-off electrical |
+| Static IR drop per rail, bumps 50 um apart | 3% | 2.05% VDD, 2.65% VSS with 16 um bump pads (estimate: rests on the SRAM power) | sign-off ir |
+| Power on the workload | | 44.3 mW, an estimate: 28.0 mW of it is SRAM power (17.2 mW from the fakeram views and 10.8 mW from the limits' estimates) | sign-off power |
+| DRC, LVS, routing | clean | 0 router markers, DRC clean (44 of 216 windows; stock markers not judged), LVS clean (SRAMs as black boxes) | sign-off |
+| Outline | 1.6:1, at most 19,992 um2 | 178.848 x 111.780 um (1.600), 19,992 um2, core 174.53 x 107.46 um | sign-off goals |
+| Standard-cell utilization (core less macros) | 56% at the start | 55.9% at the floorplan, 59.8% after global route | `scripts/check_floorplan.py` |
+| Placed standard cells | about 50,000, corrected to about 68,000 | 67,726 | sign-off, `doc/specification.rst` "Size" |
+| Hold buffers | | 3,753, of which 324 on scan paths (r07: 5,579 and 2,890) | `scripts/hold_classes.py` |
+| SLVT share | 35% of cells | 38 of 67,726 | `scripts/vt_mix.py` |
+| Scan chains | 8, one clock each, clk_cfg on chain 7 | 8 chains of 729 to 752 flops, ordered by clock leaf; shift test passes on the final netlist | `tests/scan/run.sh` |
+| Reset registers and control outputs after each reset | known, at the RTL reset value | 46 of 46 checks, 1,635 reset flops (1,228 behind clock gates); fails with every gate enable tied low | `tests/reset/run.sh` |
 | Coverage | 90% lines and branches | 99.9% lines, 99.85% branches | sign-off coverage |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | sign-off mutants |
-| Signal layers M1 to M7, supply M8 and M9 | as stated | signals on M2 to M7 (M7 1,077 um), supply pins on M9 | sign-off routing, r07 |
-| Hand-off views | built and checked | LEF, Liberty (SS, TT, FF), netlist and SPEF checked against r07's final database and its sign-off slacks (0.00 ps apart) | `make views` on r07's database |
+| Signal layers M1 to M7, supply M8 and M9 | as stated | signals on M2 to M7, supply pins on M9 | sign-off routing |
+| Hand-off views | built and checked | see `runs/r08_release.rst` | `make views` |
 
 ## Status
 
-The block is not signed off at the current flow. Run r07 (commit acdc7b7)
-built every stage from a clean checkout to GDS and gave SIGNOFF PASS in
-both modes at SS, TT and FF (29 checks), with all eight own checks passing,
-and `signoff run signoff/papr.toml --release` also passed on its database.
-Since then the flow has changed: the outline comes from fixed coordinates,
-the register tree hangs on the gate tree (14.9 ps of common-path credit),
-and the scan chains are ordered by clock leaf after the tree, which took
-the hold buffers from 5,579 to 3,753. Its first run, r08, met setup and
-hold after routing, but its ECO route stopped with DRT-1231 and ended on
-296 markers (`runs/r08_hold.rst`), so it has no sign-off. That row stands
-in `signoff/pending`, and no release has been tagged: the tag waits for a
-run of the current flow that signs off.
+Run r08 built every stage from a clean checkout to GDS and gave SIGNOFF
+PASS in both modes at SS, TT and FF (28 checks), with all eight own checks
+passing (`runs/r08_hold.rst`). It is the first run of the current flow: the
+outline comes from fixed coordinates, the register tree hangs on the gate
+tree (14.9 ps of common-path credit), and the scan chains are ordered by
+clock leaf after the tree, which took the hold buffers from 5,579 (run r07)
+to 3,753. Its ECO route stopped twice with DRT-1231 before the route moved
+into sessions of its own, so the flow commits moved during the run; no
+stage before the ECO ran again. `signoff/pending` is empty.
 
-Closed: the outline fixed in the flow and held by the floorplan check; the
-corrected size plan; the reset simulation judging every reset register;
-the hand-off view checks; CI within its aim. Open: the ECO route of the
-current flow (`eco_route`); the configuration copies (2,430 hold buffers
-in r08) and input ports (678), which are left as planned.
+Open and left as planned: the configuration copies (2,430 hold buffers)
+and the input ports (678), which carry the 50 ps of pin skew and a minimum
+input delay of 0. The clk_core tree's spread at SS grew from 44.8 ps in
+r07 to 64.6 ps, because the register file subtree was delayed one buffer
+too far, which costs setup margin (+9.6 ps against +16.9 ps in r07).
 
 The RTL is frozen at commit 7fcef94, with the outline above, which
 `doc/specification.rst` records. From here an RTL change needs a reason
@@ -89,10 +86,9 @@ size of the noise transform but not its resolution, and STEP below 2.0
 limits what 16 reserved tones can take in one iteration.
 
 Known weaknesses: the throughput margin is 1.75%; the insertion match of
-the two trees is 18.4 ps against about 20; the IR figure rests on the bump
-pad assumption stated in `doc/integration.rst`; in r08 the clk_core tree's
-spread at SS grew from 44.8 to 64.6 ps, which cost setup margin and added
-configuration-copy hold buffers.
+the two trees is 18.2 ps against about 20; the IR figure rests on the bump
+pad assumption stated in `doc/integration.rst`; the integration notes give
+figures of r07, whose chains and scan pins differ from r08's.
 
 ## Tools
 
