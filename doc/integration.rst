@@ -8,15 +8,9 @@ the IFFT on the east edge, is configured over AXI4-Lite on the north edge,
 and is tested through eight scan chains on the south edge. These notes list
 what you must provide at chip level for the block's own sign-off to hold.
 
-Figures that come from a run carry the run's name. Release 1.0 is run r08
-(``runs/r08_release.rst``), whose sign-off figures and view checks are in
-its records. The figures below come from run r07
-(``runs/r07_baseline.rst``), which rebuilt run r06's database exactly, and
-the table at the end lists each with its source. Run r08 orders the scan
-chains by clock leaf and spreads the scan pin pairs along the south edge,
-so its chain lengths (``runs/r08_scan_chains.rpt``), scan pin positions,
-slacks and insertion delays differ from those given here. Take the pin
-positions from r08's ``papr.lef`` and the timing from its Liberty views.
+Every figure below comes from the final database and hand-off views of
+run r08, which is the released database, unless it names another run. The
+table at the end gives the source of each.
 
 Pins and budgets
 ----------------
@@ -32,7 +26,7 @@ exact positions.
    * - Interface
      - Pins
      - Edge, layer
-     - Span along the edge (r07)
+     - Span along the edge
      - Clock
      - Budget outside the block
    * - input stream
@@ -64,7 +58,7 @@ exact positions.
    * - scan
      - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]`` (17)
      - south, M5
-     - x 28.944 to 89.832 um
+     - x 35.424 to 143.400 um
      - chain clock
      - 1.0 ns in and out in shift, 400 ps in functional mode
 
@@ -116,55 +110,101 @@ that depend on it.
 
 Your clock tree must treat each clock pin as a sink with the block's own
 insertion delay. The port budgets count from the mean arrival at the
-block's registers, and the timing models give the earliest and latest
-clock tree path from each clock pin (``min_clock_tree_path`` and
-``max_clock_tree_path``, rising edge below). The earliest ``clk_core``
-path ends at the SRAM clock pins, which the tree serves about 50 ps ahead
-of the registers (41.7 ps or more at SS in r06).
+block's registers. The table gives that mean with the earliest and latest
+register arrival and, for ``clk_core``, the smallest lead of the six SRAM
+clock pins ahead of the mean. The tree serves the SRAM clocks early, which
+covers the macros' hold on their inputs with few hold buffers.
 
-.. list-table:: Insertion delay from the clock pin, ps (r07)
+.. list-table:: Insertion delay from the clock pin, ps (r08)
    :header-rows: 1
 
    * - Clock
      - Corner
      - Mean at the registers
-     - Earliest
-     - Latest
+     - Earliest register
+     - Latest register
+     - SRAM clock lead
    * - ``clk_core``
      - SS
-     - 308.0
-     - 201.6
-     - 286.1
+     - 307.5
+     - 280.5
+     - 345.5
+     - 45.6
    * - ``clk_core``
      - TT
-     - 224.7
-     - 152.6
-     - 216.5
+     - 225.4
+     - 201.5
+     - 259.0
+     - 32.0
    * - ``clk_core``
      - FF
-     - 178.1
-     - 124.1
-     - 180.5
+     - 179.9
+     - 157.2
+     - 211.0
+     - 25.3
    * - ``clk_cfg``
      - SS
-     - 326.4
-     - 289.1
-     - 340.4
+     - 325.6
+     - 309.2
+     - 353.7
+     -
    * - ``clk_cfg``
      - TT
-     - 243.5
-     - 216.7
-     - 253.9
+     - 242.9
+     - 227.8
+     - 261.7
+     -
    * - ``clk_cfg``
      - FF
-     - 196.6
-     - 176.0
-     - 205.8
+     - 196.0
+     - 182.1
+     - 210.1
+     -
 
-The mean comes from the sign-off report of r07, which times with the 5%
-derates, and the earliest and latest paths from its timing models, which
-are nominal, so the mean need not lie between them. The two means differ
-by 18.4 ps at SS (r07, r06 alike), against the aim of about 20 ps.
+These arrivals are timed as the sign-off times them, with a
+BUFx2_ASAP7_75t_L driving each clock pin and with the 5% derates, each
+taken midway between its early and late value. The means equal the
+sign-off's own figures at every corner. The ``clk_cfg`` mean lies 18.2 ps
+after the ``clk_core`` mean at SS (17.4 ps at TT and 16.1 ps at FF),
+against the aim of about 20 ps.
+
+The timing models give the earliest and latest clock tree path from each
+clock pin (``min_clock_tree_path`` and ``max_clock_tree_path``). They are
+nominal, with an ideal edge at the pin and no driving cell, so they are
+shorter than the arrivals above. The earliest ``clk_core`` path in each
+model is close to the nominal arrival at the SRAM clock pins.
+
+.. list-table:: Clock tree paths in the timing models, rising edge, ps (r08)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - ``min_clock_tree_path``
+     - ``max_clock_tree_path``
+   * - ``clk_core``
+     - SS
+     - 211.8
+     - 315.6
+   * - ``clk_core``
+     - TT
+     - 161.2
+     - 241.9
+   * - ``clk_core``
+     - FF
+     - 132.1
+     - 200.8
+   * - ``clk_cfg``
+     - SS
+     - 286.7
+     - 348.2
+   * - ``clk_cfg``
+     - TT
+     - 212.7
+     - 257.5
+   * - ``clk_cfg``
+     - FF
+     - 171.4
+     - 207.1
 
 Resets
 ------
@@ -209,58 +249,69 @@ both clocks run at 200 MHz, and each chain shifts on the rising edge of its
 own clock. The ASAP7 scan flop has only an inverted output, so some chains
 invert.
 
-.. list-table:: Chains (r03, ``runs/r03_scan_chains.rpt``)
+.. list-table:: Chains (r08)
    :header-rows: 1
 
    * - Chain
-     - Pins
      - Clock
      - Flops
      - Polarity
+     - ``scan_in[i]``, x (um)
+     - ``scan_out[i]``, x (um)
    * - 0
-     - ``scan_in[0]``, ``scan_out[0]``
      - clk_core
-     - 739
+     - 743
      - inverted
+     - 35.436
+     - 37.452
    * - 1
-     - ``scan_in[1]``, ``scan_out[1]``
      - clk_core
-     - 739
-     - inverted
+     - 738
+     - true
+     - 50.604
+     - 52.572
    * - 2
-     - ``scan_in[2]``, ``scan_out[2]``
      - clk_core
-     - 738
+     - 752
      - true
+     - 65.724
+     - 67.740
    * - 3
-     - ``scan_in[3]``, ``scan_out[3]``
      - clk_core
-     - 739
+     - 729
      - inverted
+     - 80.844
+     - 82.860
    * - 4
-     - ``scan_in[4]``, ``scan_out[4]``
      - clk_core
-     - 738
-     - true
+     - 735
+     - inverted
+     - 111.132
+     - 113.148
    * - 5
-     - ``scan_in[5]``, ``scan_out[5]``
      - clk_core
-     - 738
+     - 734
      - true
+     - 126.252
+     - 128.268
    * - 6
-     - ``scan_in[6]``, ``scan_out[6]``
      - clk_core
      - 738
      - true
+     - 141.420
+     - 143.388
    * - 7
-     - ``scan_in[7]``, ``scan_out[7]``
      - clk_cfg
      - 752
      - true
+     - 96.012
+     - 97.980
 
-Run r06 stitched 738 to 752 flops a chain, and its scan shift simulation
-passed through every chain of the final netlist. A full load takes 752
-shift cycles, 3.76 us at 200 MHz.
+The pin positions are the centres of the pin shapes on the south edge (M5,
+y 0 to 0.084 um). ``scan_en`` is at x 99.996 um. The chains were ordered by
+clock leaf after the clock tree was built, with 729 to 752 flops a chain,
+and the scan shift simulation passed through every chain of the final
+netlist. A full load takes 752 shift cycles, 3.76 us at 200 MHz.
 
 In shift mode the tester may use 1.0 ns of the 5 ns period outside the
 block on every scan pin, counted from the mean arrival of the chain's clock,
@@ -273,20 +324,23 @@ The kit's clock gate cells (ICGx) put a condition on their falling arc
 from CLK to GCLK, which is always true while ``scan_en`` holds the gate open
 and which then disables the plain arc too. Remove that condition from your
 copy of the cell library, as the sign-off does, or the worst hold path in
-shift reads 0.3 ps better than it is (5.64 against 5.34 ps at FF, r07).
+shift reads 0.3 ps better than it is (6.25 against 5.99 ps at FF, r08).
 
-.. list-table:: Worst slack, ps (r07)
+.. list-table:: Worst slack, ps (r08)
    :header-rows: 1
 
    * - Mode
      - Setup at SS
      - Hold at FF
+     - Hold at SS
    * - functional
-     - +16.9
-     - +5.3
+     - +9.6
+     - +6.0
+     - +18.6
    * - shift
-     - +898.1
-     - +5.3
+     - +914.9
+     - +6.0
+     - +18.6
 
 Power
 -----
@@ -311,9 +365,12 @@ The supply pins are the M9 straps of the power grid, 1.6 um wide, from y =
 The static IR drop was measured with the supply entering at assumed bump
 sites on the M9 straps, not along whole straps, so the figure includes the
 spreading in M8 and M9. Each rail has nine sites, in three columns 48 um
-apart and three rows about 48 um apart. Each site is a 16 um pad that meets
-one strap of its rail along 16 um, fed at points 4 um apart. The sites are
-listed under ``[power]`` in ``signoff/papr.toml``.
+apart (every other strap of the rail) and three rows 50 um apart. Each site
+is a 16 um pad centred on one strap of its rail and feeds it at points 4 um
+apart. The straps end 2.151 um inside the die, so the pads of the top and
+bottom rows meet their strap along 11.7 um and those of the middle row
+along 16 um. The sites are listed under ``[power]`` in
+``signoff/papr.toml``.
 
 .. list-table:: Assumed supply sites
    :header-rows: 1
@@ -329,9 +386,9 @@ listed under ``[power]`` in ``signoff/papr.toml``.
      - 2.151 to 13.89, 47.89 to 63.89, 97.89 to 109.629
 
 Your bumps, or the chip grid that feeds the block, must reach each of these
-18 sites with at least 16 um of contact along the strap. A feed that meets
-a strap at one point only gave 3.66% on VSS in the first sign-off of r06,
-over the 3% limit. A denser feed only lowers the drop.
+18 sites over the whole span given for it. A feed that meets a strap at one
+point only gave 3.66% on VSS in the first sign-off of run r06, over the 3%
+limit. A denser feed only lowers the drop.
 
 The limit of 3% a rail covers the chip and the block together, since their
 drops add. It was not split between them, so the block's own share below
@@ -345,13 +402,13 @@ its pins leaves the chip only the rest.
      - Left for the chip grid
      - Run
    * - VDD
-     - 2.03%
-     - 0.97% (6.8 mV)
-     - r06
+     - 2.05% (14.4 mV)
+     - 0.95% (6.6 mV)
+     - r08
    * - VSS
-     - 2.65%
+     - 2.65% (18.5 mV)
      - 0.35% (2.5 mV)
-     - r06
+     - r08
 
 .. list-table:: Power on the sustained workload, VDD to VSS, TT (0.70 V, 25 C)
    :header-rows: 1
@@ -360,27 +417,31 @@ its pins leaves the chip only the rest.
      - Power (mW)
      - Run
    * - whole block
-     - 44.4 (about 63 mA)
-     - r06, r07
+     - 44.3 (about 63 mA)
+     - r08
    * - six SRAM macros, an estimate
      - 28.0
-     - r06, r07
+     - r08
    * - combinational cells
-     - 9.07
-     - r07
+     - 8.91
+     - r08
    * - registers
-     - 3.97
-     - r07
+     - 3.98
+     - r08
    * - clock trees and gates
-     - 3.38
-     - r07
+     - 3.37
+     - r08
    * - leakage, within the parts above
      - 0.86
-     - r07
+     - r08
 
-The SRAM part is an estimate, 3.0 mW for each fakeram_256x128 and 1.2 mW
-for each fakeram7_128x64 at full rate, and so is the total that rests on
-it. The current is derived from the total at 0.70 V.
+The SRAM part is an estimate, and so is the total that rests on it. It is
+the sum of two estimates for each macro: the power of the fakeram Liberty
+views (2.96 mW for each fakeram_256x128 and 2.82 mW for each
+fakeram7_128x64, 17.2 mW in all) and the full-rate figures of the
+requirements (3.0 mW for each fakeram_256x128 and 1.2 mW for each
+fakeram7_128x64, 10.8 mW in all). The IR figures above carry both parts.
+The current is derived from the total at 0.70 V.
 
 SRAM views
 ----------
@@ -402,25 +463,26 @@ block's figures mean.
 Sign-off
 --------
 
-Run r06 ran ``make signoff`` from a clean checkout to GDS, and the sign-off
+Run r08 ran ``make signoff`` from a clean checkout to GDS, and the sign-off
 command gave SIGNOFF PASS with 28 checks passed. The project's own eight
-checks passed as well.
+checks passed as well. ``signoff run --release`` on the same database then
+gave SIGNOFF PASS with 29 checks passed and no pending item.
 
-.. list-table:: Sign-off of r06
+.. list-table:: Sign-off of r08
    :header-rows: 1
 
    * - Check
      - Result
    * - setup, every mode, SS with 5% OCV and extracted parasitics
-     - +16.9 ps, TNS 0
+     - +9.6 ps, TNS 0
    * - hold, every mode
-     - +5.3 ps at FF, +16.2 ps at SS
+     - +6.0 ps at FF, +18.6 ps at SS
    * - port registers from their clock's mean
-     - 19.8 ps, limit 30 ps
+     - 14.3 ps, limit 30 ps
    * - slew, capacitance, fanout
      - pass
    * - static IR drop
-     - 2.03% VDD, 2.65% VSS
+     - 2.05% VDD, 2.65% VSS
    * - routing
      - 0 markers
    * - DRC
@@ -432,7 +494,8 @@ What it did not cover:
 
 * DRC ran on 44 windows of 10 um, a fifth of the die, as the command does
   for a die of this size. The other 172 windows were not checked, and the
-  markers that stock ASAP7 blocks also have are counted but not judged.
+  markers that stock ASAP7 blocks also have (22,145 in 16 rules) are
+  counted but not judged.
 * LVS compared the SRAMs by their pins only.
 * ASAP7 has no antenna rules, so the antenna check had nothing to judge.
   Your chip flow must check antennas on the wires that reach the block's
@@ -499,7 +562,7 @@ Note the following when you use them.
   its slope.
 * Each clock-to-output table serves both early and late analysis and holds
   the latest arrival. The earliest arrival at an output is shorter, by up
-  to 24.3 ps at SS, 16.4 ps at TT and 12.2 ps at FF (r07, the "earliest
+  to 26.1 ps at SS, 17.8 ps at TT and 13.2 ps at FF (r08, the "earliest
   output" figures of the model check). Your hold check on paths from the
   block's outputs must allow that much, or time them with the netlist and
   SPEF.
@@ -547,10 +610,9 @@ that the check fails on it.
 Figures and their sources
 -------------------------
 
-Figures of r06 come from its record and ``runs/signoff.csv``. Figures of
-r07 come from its sign-off report (``build/signoff/papr/report.json``) and
-from ``make views`` on its final database, and r07 gave the same setup,
-hold, power and drop as r06.
+Every figure comes from run r08 except the drop with point feeds. The
+reports named below are in ``build/papr/reports/`` of its build, and the
+sign-off command's report is ``build/signoff/papr/report.json``.
 
 .. list-table::
    :header-rows: 1
@@ -558,44 +620,50 @@ hold, power and drop as r06.
    * - Figure
      - Value
      - Source
-   * - pin spans along the edges
-     - as in Pins and budgets
-     - ``papr.lef`` of r07
-   * - mean insertion delay at the registers
+   * - pin spans along the edges, scan pin positions
+     - Pins and budgets, Scan
+     - ``papr.lef``
+   * - mean, earliest and latest register arrival, SRAM clock lead
      - Clocks table
-     - r07 sign-off report, ``clock_arrival_*``
-   * - earliest and latest clock tree path
+     - ``clock_report_ss.txt`` and ``clock_report_ff.txt`` of
+       ``scripts/clock_report.sh``. TT from the same measurement
+       (``scripts/clock_report.tcl``) on the final database with the TT
+       libraries, which the script does not offer
+   * - mean insertion delay at every corner
      - Clocks table
-     - r07 timing models
+     - sign-off report, ``clock_arrival_*``
    * - match of the two trees
-     - 18.4 ps at SS
-     - README (r06), r07 sign-off report
+     - 18.2, 17.4, 16.1 ps at SS, TT, FF
+     - clock reports
+   * - earliest and latest clock tree path
+     - Clocks, model table
+     - ``papr_SS.lib``, ``papr_TT.lib``, ``papr_FF.lib``
    * - chain lengths and polarity
-     - 738 to 752 flops
-     - ``runs/r03_scan_chains.rpt``, README (r06)
+     - 729 to 752 flops
+     - ``scan_chains_tree.rpt`` (clock stage)
    * - slack by mode
      - Scan table
-     - r07 sign-off report, ``setup_slack_*`` and ``hold_slack_*``
+     - sign-off report, ``setup_slack_*`` and ``hold_slack_*``
    * - shift hold with the kit's clock gate library as read
-     - 5.64 ps at FF
-     - r07 final database, netlist and SPEF timed flat
-   * - setup and hold slack
-     - +16.9 ps at SS, +5.3 ps at FF, +16.2 ps hold at SS
-     - ``runs/r06_signoff.rst``, ``runs/signoff.csv``
+     - 6.25 ps at FF
+     - ``papr.v``, ``papr.spef`` and ``papr_shift.sdc`` timed flat
    * - port registers from their mean
-     - 19.8 ps
-     - README (r06), r07 sign-off report
+     - 14.3 ps
+     - sign-off report, ``port_skew_ns``, and clock reports
    * - static IR drop
-     - 2.03% VDD, 2.65% VSS, 3.66% VSS with point feeds
-     - ``runs/r06_signoff.rst``
+     - 2.05% VDD, 2.65% VSS
+     - sign-off report, ``ir`` check
+   * - static IR drop with point feeds
+     - 3.66% VSS
+     - run r06, first sign-off
    * - power and its parts
      - Power table
-     - ``runs/r06_signoff.rst``, r07 sign-off report
+     - sign-off report, ``power`` check and ``power/instances.tsv``
    * - earliest output against the models
-     - 24.3, 16.4, 12.2 ps at SS, TT, FF
-     - r07, ``make views`` model check
-   * - DRC windows
-     - 44 of 216
-     - ``runs/r06_signoff.rst``
+     - 26.1, 17.8, 13.2 ps at SS, TT, FF
+     - ``make views`` model check
+   * - DRC windows, stock markers
+     - 44 of 216, 22,145 in 16 rules
+     - sign-off report, ``drc`` check
 
 The next run replaces each of them from the same source.

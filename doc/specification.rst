@@ -153,7 +153,7 @@ THRESHOLD A is an unsigned 16-bit value with the weight of Q1.15, so A =
    128``).
 3. Look up ``g = G[128 par + f]`` in the clip table.
 4. Form the scale ``k = min(65535, floor(A g / 2^h))``, an unsigned Q0.16
-   value close to A / |x|.
+   value close to ``A / |x|``.
 5. Form the clipped sample ``c = (rhe(I k, 16), rhe(Q k, 16))`` and the noise
    ``n = c - x``.
 
@@ -292,7 +292,7 @@ stages, and round and saturate in two more. The projection pass is bound by
 the correction macro, which moves one tone a cycle, so the projector takes
 the four tones of a group one a cycle through one complex multiplier and
 presents the four results together. The clipper takes two samples a cycle,
-which doubles the clip pass to 512 cycles and keeps a symbol within its
+which doubles the clip pass to 525 cycles and keeps a symbol within its
 26,000 cycles, because five multiplies a sample at four samples a cycle
 would make the clipper alone about 40,000 cells.
 
@@ -604,7 +604,7 @@ Size
 
 The plan estimated about 52,000 cells before scan, clock tree and repair,
 for about 50,000 placed cells, with the register file at 32 entries. Trial
-synthesis set 5,797_DEPTH to 16, the smallest accepted depth, and the
+synthesis set REGFILE_DEPTH to 16, the smallest accepted depth, and the
 frozen netlist still holds 63,372 standard cells. The table gives them by
 unit. A flat netlist keeps register names only, so each unnamed gate is
 counted in the unit of the nearest register or output port that it feeds
@@ -681,7 +681,7 @@ their own. Taps (2,254), fill and decaps are not counted.
 
 The clipper, the two lanes and the projector are about twice their
 estimates, and they set the size. A symbol of four iterations must finish
-in 26,000 cycles (25,545 measured), so the clipper must take four samples
+in 26,000 cycles (25,545 measured), so the clipper must take two samples
 a cycle, each with a magnitude square, a table lookup and a scaling
 multiply, and each lane must complete a complex multiply every cycle, all
 pipelined for 1.0 GHz at SS within the pass latencies. The smaller register

@@ -124,7 +124,40 @@ project's own figure (cells and taps over the core less the macros).
      - 8,610
      - 59.8% after global route
 
-Records: ``r01_trial.rst``, ``r02_depth16.rst``, ``r03_scan.rst``,
+Releases
+--------
+
+A release is a commit of main whose database has passed ``signoff run
+signoff/papr.toml --release`` and whose hand-off views ``make views`` has
+checked. A checkout made for review carries no tags, so each release is
+named by its commit as well as by its tag.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Tag
+     - Commit
+     - Run
+     - ``signoff run --release``
+     - Views checked
+   * - 1.0
+     - ``v1.0``
+     - ``901acf0``
+     - r08
+     - SIGNOFF PASS (29 checks, ``signoff/pending`` empty)
+     - ``make views``, every check passed
+   * - 1.0.1
+     - ``v1.0.1``
+     - the commit that adds this row
+     - r08 (same database), documents only
+     - SIGNOFF PASS (30 checks, lock and run record judged, ``signoff/pending`` empty)
+     - as 1.0, and the 13 failing cases of ``tests/views`` on r08's views
+
+Records
+-------
+
+The run records are ``r01_trial.rst``, ``r02_depth16.rst``, ``r03_scan.rst``,
 ``r04_clock.rst``, ``r05_checks.rst``, ``r06_signoff.rst``,
 ``r07_baseline.rst``, ``r08_hold.rst`` and the release record
 ``r08_release.rst``, with the routed picture

@@ -20,7 +20,11 @@ of the band, with the lanes south and west of it and the clipper east.
 Figures come from run r08, a `make signoff` from a clean checkout with the
 stages to the detailed route at commit 851fe93 and the ECO, final views and
 sign-off at commit 36de86e (RTL of commit 7fcef94), unless the row names
-another run. Release 1.0 (tag `v1.0`) carries these figures.
+another run. Release 1.0 (tag `v1.0`, commit `901acf0`) carries these
+figures, and release 1.0.1 (tag `v1.0.1`, the commit after `901acf0` that changes documents only) carries
+the same database with corrected documents. A checkout made for review
+carries no tags, so each release is named by its commit as well, here and
+in the release table of `runs/README.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -87,8 +91,7 @@ limits what 16 reserved tones can take in one iteration.
 
 Known weaknesses: the throughput margin is 1.75%; the insertion match of
 the two trees is 18.2 ps against about 20; the IR figure rests on the bump
-pad assumption stated in `doc/integration.rst`; the integration notes give
-figures of r07, whose chains and scan pins differ from r08's.
+pad assumption stated in `doc/integration.rst`.
 
 ## Tools
 
