@@ -162,6 +162,7 @@ $(STAMPS)/cts: $(CTS_IN) FORCE
 	$(call stamp,$(CTS_IN),threads=$(THREADS))
 
 $(BUILD)/4_2_repair.odb: $(STAMPS)/cts
+	$(call run,4_0_falling,CTS_STEP=falling $(OPENROAD) flow/lib/cts.tcl)
 	$(call run,4_cts,CTS_STEP=tree $(OPENROAD) flow/lib/cts.tcl)
 	@cat $(BUILD)/reports/cts.txt $(BUILD)/reports/scan_chains_tree.rpt
 

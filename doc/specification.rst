@@ -211,7 +211,14 @@ Memories
        process while the other streams out.
 
 Each macro is single-port, with read data at ``rd_out`` in the cycle after
-the address. The grid macros alternate between passes. The load writes
+the address. Its wrapper clocks it through a ``papr_clock_gate`` of its own,
+enabled by the macro's chip enable, so the macro sees a clock edge only in
+a cycle with an access. The gate takes the chip enable itself, since a
+registered copy would be low in the cycle of the access and block that
+edge. In the workload the input macros are accessed in 1.5% of the cycles,
+the correction macros in 2.7% and the grid macros in 85% to 88%, and an
+unclocked macro draws no clock power, so the gates take most of the
+SRAMs' clock power. The grid macros alternate between passes. The load writes
 ``u_grid0``, each following pass reads the grid that the one before wrote,
 so the inverse transform ends in ``u_grid0``, the clip writes ``u_grid1``,
 the forward transform ends in ``u_grid1`` and the projection reads it.
@@ -540,7 +547,29 @@ to the uncertainty of every path between the two clocks.
 Each reset passes a two-flop synchronizer into its own domain, and all flops
 reset synchronously. Every clock gate's enable is ORed with the
 synchronized reset of its domain, so that gated flops see edges during
-reset.
+reset. The SRAM gates are the exception: a macro holds no state that a
+reset must reach, and its chip enable is low while the sequencer and the
+streams are in reset, so its gate stays shut.
+
+The copies of the applied set are taken on the falling edge of
+``clk_core``, half a cycle after the start-of-symbol beat's cycle, by
+registers behind gates that gate the inverted clock
+(``papr_clock_gate`` with FALLING set). The applied set is launched on
+``clk_cfg``, whose edges fall on rising ``clk_core`` edges, so the falling
+edge sees the same set as the next rising edge would, and the copy's
+outcome against an apply is unchanged. It gives the paths from the applied
+set half a cycle of hold in place of the 58 ps hold uncertainty between the
+clocks, which a rising-edge copy had to meet with delay buffers (2,430 of
+them in run r08). The paths from the copies into the sequencer, the clipper
+and the projector are half-cycle paths, timed as such.
+
+The sequencer's register that selects the grid in process has seven copies,
+one for each group of its loads (its own logic, the correction macros, the
+input macros, the threshold, the projector's settings and each half of the
+mask), so that no copy drives more than about 130 loads. Synthesis would
+merge the copies, so they carry the keep attribute. Every copy is on the
+free-running clock, since a copy behind a unit's gate would miss a grid
+change made while that gate is shut.
 
 Every unit that idles in some pass (each lane, the twiddle table, the
 clipper and the projector) and every register file entry has an ICG cell
@@ -549,6 +578,10 @@ replaces every flop by a scan flop. The scan ports are in the RTL, and the
 scan outputs are tied low until the chains are stitched.
 
 Seven chains take the clk_core flops and chain 7 the clk_cfg flops. The
+falling-edge copies of the applied set stand at the head of their chains,
+because a rising-edge flop ahead of a falling-edge one would pass its bit
+on in the same cycle. A chain that starts with falling-edge flops shifts a
+bit from ``scan_in`` to ``scan_out`` in one cycle less than its flop count. The
 chains are first stitched by placement, in upright strips of equal flop
 count over the core, so that the flow can be checked before the clock tree.
 Once the tree is built they are stitched again by clock leaf: each chain

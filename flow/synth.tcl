@@ -28,6 +28,11 @@ foreach dir $::env(RTL_INCLUDE) {
 read_slang {*}$slang_args {*}$::env(RTL_FILES)
 hierarchy -check -top $design
 
+# Keep the registers that the RTL marks
+# Copies of one register share their input, enable and reset, and the optimizer merges them
+# unless the flop cells themselves carry the keep attribute.
+setattr -set keep 1 w:* a:keep %i %ci1 c:* %i
+
 # Elaborate and flatten
 # The adders are left to ABC, which maps them for delay, and the carry chains get a Kogge-Stone tree.
 synth -top $design -flatten -noabc -booth -extra-map +/choices/kogge-stone.v -run :fine

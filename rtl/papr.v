@@ -155,7 +155,20 @@ module papr #(
 
   // Configuration of the symbol in process
   wire         process_grid;
-  wire [306:0] symbol_config = process_grid ? grid_config1 : grid_config0;
+  wire         input_macro;
+  wire [3:0]   config_grid;
+  reg  [15:0]  threshold;
+  wire [31:0]  step_spill = config_grid[1] ? grid_config1[47:16] : grid_config0[47:16];
+  wire [127:0] mask_low = config_grid[2] ? grid_config1[178:51] : grid_config0[178:51];
+  wire [127:0] mask_high = config_grid[3] ? grid_config1[306:179] : grid_config0[306:179];
+
+  // Register the threshold on the rising edge
+  // The copies capture on the falling edge, and the clipper's square of the threshold takes
+  // most of a cycle, more than the half cycle left after a copy. The threshold changes only
+  // when a symbol starts processing, thousands of cycles ahead of its clip pass.
+  always @(posedge clk_core) begin
+    threshold <= config_grid[0] ? grid_config1[15:0] : grid_config0[15:0];
+  end
 
   // Sequencer
   wire                 correction_macro;
@@ -193,10 +206,12 @@ module papr #(
     .grid_full          (grid_full),
     .iterations0        (grid_config0[50:48]),
     .iterations1        (grid_config1[50:48]),
-    .mask               (symbol_config[306:51]),
+    .mask               ({mask_high, mask_low}),
     .correction_release (correction_release),
     .process_grid       (process_grid),
     .correction_macro   (correction_macro),
+    .input_macro        (input_macro),
+    .config_grid        (config_grid),
     .grid_release       (grid_release),
     .correction_full    (correction_full),
     .busy               (busy),
@@ -333,7 +348,7 @@ module papr #(
 
   papr_clipper u_clipper (
     .clk         (clipper_clock),
-    .threshold   (symbol_config[15:0]),
+    .threshold   (threshold),
     .samples     ({operand1, operand0}),
     .noise       (noise),
     .noise_shift (noise_shift)
@@ -348,8 +363,8 @@ module papr #(
   papr_projector u_projector (
     .clk             (projector_clock),
     .noise_shift     (noise_shift),
-    .step            (symbol_config[31:16]),
-    .spill_cap       (symbol_config[47:32]),
+    .step            (step_spill[15:0]),
+    .spill_cap       (step_spill[31:16]),
     .load            (load),
     .final_pass      (final_pass),
     .correction_zero (correction_zero),
@@ -370,6 +385,7 @@ module papr #(
 
   papr_sram_grid u_grid0 (
     .clk        (clk_core),
+    .test_enable (scan_en),
     .enable     (grid0_enable),
     .write      (grid0_write),
     .address    (grid0_address),
@@ -379,6 +395,7 @@ module papr #(
 
   papr_sram_grid u_grid1 (
     .clk        (clk_core),
+    .test_enable (scan_en),
     .enable     (grid1_enable),
     .write      (grid1_write),
     .address    (grid1_address),
@@ -394,7 +411,8 @@ module papr #(
 
   papr_sram_spectrum u_input0 (
     .clk        (clk_core),
-    .enable     (grid_full[0] ? (input_enable & ~process_grid) : stream_write0),
+    .test_enable (scan_en),
+    .enable     (grid_full[0] ? (input_enable & ~input_macro) : stream_write0),
     .write      (~grid_full[0] & stream_write0),
     .address    (grid_full[0] ? input_address : stream_write_address),
     .write_data (stream_write_data),
@@ -403,14 +421,15 @@ module papr #(
 
   papr_sram_spectrum u_input1 (
     .clk        (clk_core),
-    .enable     (grid_full[1] ? (input_enable & process_grid) : stream_write1),
+    .test_enable (scan_en),
+    .enable     (grid_full[1] ? (input_enable & input_macro) : stream_write1),
     .write      (~grid_full[1] & stream_write1),
     .address    (grid_full[1] ? input_address : stream_write_address),
     .write_data (stream_write_data),
     .read_data  (input1_data)
   );
 
-  assign input_data = process_grid ? input1_data : input0_data;
+  assign input_data = input_macro ? input1_data : input0_data;
 
   // Correction macros, owned by the output stream while full
   wire [63:0] correction0_data;
@@ -421,6 +440,7 @@ module papr #(
 
   papr_sram_spectrum u_corr0 (
     .clk        (clk_core),
+    .test_enable (scan_en),
     .enable     (correction_full[0] ? (stream_read_enable & ~stream_read_macro) : symbol_access0),
     .write      (~correction_full[0] & symbol_access0 & correction_write),
     .address    (correction_full[0] ? stream_read_address : correction_address),
@@ -430,6 +450,7 @@ module papr #(
 
   papr_sram_spectrum u_corr1 (
     .clk        (clk_core),
+    .test_enable (scan_en),
     .enable     (correction_full[1] ? (stream_read_enable & stream_read_macro) : symbol_access1),
     .write      (~correction_full[1] & symbol_access1 & correction_write),
     .address    (correction_full[1] ? stream_read_address : correction_address),

@@ -108,20 +108,25 @@ module papr_in_stream (
   reg  [306:0] config0;
   reg  [306:0] config1;
 
-  papr_clock_gate u_config0_gate (
+  papr_clock_gate #(.FALLING(1)) u_config0_gate (
     .clock       (clk),
     .enable      ((start & ~fill_grid) | reset),
     .test_enable (test_enable),
     .gated_clock (config0_clock)
   );
 
-  papr_clock_gate u_config1_gate (
+  papr_clock_gate #(.FALLING(1)) u_config1_gate (
     .clock       (clk),
     .enable      ((start & fill_grid) | reset),
     .test_enable (test_enable),
     .gated_clock (config1_clock)
   );
 
+  // Capture the applied set on the falling edge
+  // The set is launched on clk_cfg, and a rising-edge capture has only the hold uncertainty
+  // between the two clocks to work with, which took several delay buffers on every bit. The
+  // falling edge after the start beat gives these paths half a cycle of hold. The set changes
+  // only on rising clk_core edges, so it is the same set that the next rising edge would take.
   always @(posedge config0_clock) begin
     config0 <= applied;
   end

@@ -11,8 +11,10 @@ module papr_sequencer #(
   input  wire [2:0]           iterations1,
   input  wire [255:0]         mask,
   input  wire [1:0]           correction_release,
-  output reg                  process_grid,
+  output wire                 process_grid,
   output wire                 correction_macro,
+  output wire                 input_macro,
+  output wire [3:0]           config_grid,
   output reg  [1:0]           grid_release,
   output reg  [1:0]           correction_full,
   output reg                  busy,
@@ -73,7 +75,22 @@ module papr_sequencer #(
   reg  [13:0]  token_valid;
   reg  [111:0] token_slot;
 
-  assign correction_macro = process_grid;
+  // Grid of the symbol in process, one copy for each group of loads
+  // A single register drove about 230 loads through a chain of buffers. Each copy here
+  // drives one group, and keep stops synthesis merging the copies back into one. Every
+  // copy stays on the free-running clock, so none can miss a grid change.
+  (* keep *) reg grid_own;
+  (* keep *) reg grid_correction;
+  (* keep *) reg grid_input;
+  (* keep *) reg grid_threshold;
+  (* keep *) reg grid_projector;
+  (* keep *) reg grid_mask_low;
+  (* keep *) reg grid_mask_high;
+
+  assign process_grid = grid_own;
+  assign correction_macro = grid_correction;
+  assign input_macro = grid_input;
+  assign config_grid = {grid_mask_high, grid_mask_low, grid_projector, grid_threshold};
 
   // Slot pipeline, stage d holds the slot whose relative cycle d comes next.
   // The clip pass issues a slot every other cycle.
@@ -324,7 +341,13 @@ module papr_sequencer #(
       active <= 1'b0;
       finishing <= 1'b0;
       next_grid <= 1'b0;
-      process_grid <= 1'b0;
+      grid_own <= 1'b0;
+      grid_correction <= 1'b0;
+      grid_input <= 1'b0;
+      grid_threshold <= 1'b0;
+      grid_projector <= 1'b0;
+      grid_mask_low <= 1'b0;
+      grid_mask_high <= 1'b0;
       kind <= KIND_LOAD;
       transform_forward <= 1'b0;
       level <= 4'd0;
@@ -358,7 +381,13 @@ module papr_sequencer #(
         iterations <= next_iterations;
         iteration <= 3'd1;
         grid_select <= 1'b1;
-        process_grid <= next_grid;
+        grid_own <= next_grid;
+        grid_correction <= next_grid;
+        grid_input <= next_grid;
+        grid_threshold <= next_grid;
+        grid_projector <= next_grid;
+        grid_mask_low <= next_grid;
+        grid_mask_high <= next_grid;
         next_grid <= ~next_grid;
       end
 

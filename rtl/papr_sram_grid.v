@@ -2,6 +2,7 @@
 
 module papr_sram_grid (
   input  wire         clk,
+  input  wire         test_enable,
   input  wire         enable,
   input  wire         write,
   input  wire [7:0]   address,
@@ -9,8 +10,21 @@ module papr_sram_grid (
   output wire [127:0] read_data
 );
 
+  // Clock the macro only in cycles with an access
+  // The gate opens on the chip enable itself, not on a registered copy, which would be low in
+  // the cycle of the access. The macro has no state that a reset must reach, so unlike the
+  // unit gates this one is not opened by reset.
+  wire macro_clock;
+
+  papr_clock_gate u_clock_gate (
+    .clock       (clk),
+    .enable      (enable),
+    .test_enable (test_enable),
+    .gated_clock (macro_clock)
+  );
+
   fakeram_256x128 u_macro (
-    .clk     (clk),
+    .clk     (macro_clock),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),

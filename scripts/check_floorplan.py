@@ -318,7 +318,7 @@ def is_flop(master):
 
 
 def is_scan_flop(master):
-    return master.getName().startswith("SDFH")
+    return master.getName().startswith(("SDFH", "SDFL"))
 
 
 def passes_through(master):
@@ -354,7 +354,7 @@ def forward(net, pin_name):
 def check_scan(block):
     flops = [instance for instance in block.getInsts() if is_flop(instance.getMaster())]
     plain = sorted({instance.getMaster().getName() for instance in flops if not is_scan_flop(instance.getMaster())})
-    report("scan/flops", flops and not plain, f"{len(flops)} flops, all SDFH" if not plain
+    report("scan/flops", flops and not plain, f"{len(flops)} flops, all SDFH or SDFL" if not plain
            else f"{sum(not is_scan_flop(instance.getMaster()) for instance in flops)} of {len(flops)} flops are no scan flop ({', '.join(plain[:4])})")
     port = block.findBTerm("scan_en")
     if port is None or port.getNet() is None:

@@ -13,7 +13,7 @@ except ImportError:
     # Restart under OpenROAD, whose Python has the database module
     os.execvp("openroad", ["openroad", "-python", "-exit", "-no_splash", "-no_init", __file__, *sys.argv[1:]])
 
-CLASSES = ("scan", "sram", "input", "configuration", "functional")
+CLASSES = ("scan", "sram", "input", "configuration", "status", "functional")
 CLOCK_PORTS = {"clk_core", "clk_cfg"}
 CONE_LEVELS = 6
 
@@ -161,6 +161,8 @@ def classify(buffer, cache, block):
     launches = {clock_port(instance, cache) for instance in block_instances(block, flops)}
     if "clk_cfg" in launches and "clk_core" in captures:
         return "configuration"
+    if "clk_core" in launches and "clk_cfg" in captures:
+        return "status"
     if ports - CLOCK_PORTS:
         return "input"
     return "functional"

@@ -75,7 +75,7 @@ proc launched_behind_open_gate {object} {
             return 0
         }
         set cell [get_cells -of_objects $driver]
-        if {[string match SDFH* [get_property $cell ref_name]]} {
+        if {[string match SDF\[HL\]* [get_property $cell ref_name]]} {
             return [behind_open_gate [get_pins -of_objects $cell -filter "name == CLK"]]
         }
         if {![regexp {^(BUF|HB)} [get_property $cell ref_name]]} {

@@ -27,8 +27,10 @@ set step [expr {[info exists ::env(CTS_STEP)] ? $::env(CTS_STEP) : "tree"}]
 if {$step eq "route"} {
     set ::clock_tree_built 1
     read_db [file join $build_dir 4_2_repair.odb]
-} else {
+} elseif {$step eq "falling"} {
     read_db [file join $build_dir 3_5_scan.odb]
+} else {
+    read_db [file join $build_dir 4_0_falling.odb]
 }
 flow_read_sdc
 flow_set_rc
@@ -300,20 +302,93 @@ if {$step eq "route"} {
     exit
 }
 
+# Find the inverters that clock gates for falling-edge registers
+# Gives {inverter {gated nets}} for each inverter between clk_core and the gates it feeds.
+proc falling_gates {} {
+    set found {}
+    foreach port {clk_core} {
+        foreach iterm [[$::block findNet $port] getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] || ![regexp {^(INV|CKINV)} [[$inst getMaster] getName]]} {
+                continue
+            }
+            set gated {}
+            foreach load [[[$inst findITerm Y] getNet] getITerms] {
+                if {![$load isOutputSignal] && [string match ICG* [[[$load getInst] getMaster] getName]]} {
+                    lappend gated [[[$load getInst] findITerm GCLK] getNet]
+                }
+            }
+            if {[llength $gated]} {
+                lappend found [list $inst $gated]
+            }
+        }
+    }
+    return $found
+}
+
+# Build the trees behind inverted clocks
+# The tree builder follows no inverter, so a gate clocked through one would drive its registers
+# without a tree. Its gated nets get their trees here, in a session of their own, because a second
+# tree build in one session stops with CTS-0065. The clock nets are left unrepaired here, since the
+# repair would buffer the bare clock ports as long wires, and no dummy loads are placed, since the
+# main build names its own the same way and crashes on the clash. The inverters are hung on the
+# main tree below.
+if {$step eq "falling"} {
+    set nets {}
+    foreach entry [falling_gates] {
+        foreach net [lindex $entry 1] {
+            lappend nets [$net getName]
+        }
+    }
+    puts "Trees for [llength $nets] nets behind inverted clocks: $nets"
+    if {[llength $nets]} {
+        clock_tree_synthesis \
+            -root_buf $clock_root_buffer \
+            -buf_list $clock_buffers \
+            -sink_clustering_enable \
+            -dont_use_dummy_load \
+            -clk_nets $nets
+    }
+    flow_save 4_0_falling
+    exit
+}
+
 file delete [file join $report_dir clock_tree.txt] [file join $report_dir cts.txt]
 
-# Detach the SRAM clock pins
+# Detach the inverted clocks
+# Each inverter is hung on the finished tree below, so that its registers' falling edge meets the
+# mean of the rising edges.
+set falling_inverters {}
+foreach entry [falling_gates] {
+    set inverter [lindex $entry 0]
+    [$inverter findITerm A] disconnect
+    lappend falling_inverters $inverter
+}
+puts "Detached [llength $falling_inverters] clock inverters"
+
+# Detach the SRAM clock gates
+# Each macro is clocked through a gate of its own, which the tree builder would hang with the unit
+# gates. The gates' clock pins are detached here and hung ahead of the flops once the tree is built.
 set core_net [$block findNet clk_core]
-set sram_iterms {}
-foreach iterm [$core_net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-        lappend sram_iterms $iterm
+set sram_gates {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
     }
+    set macro_pin [$inst findITerm clk]
+    set gate ""
+    foreach iterm [[$macro_pin getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set gate [$iterm getInst]
+        }
+    }
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]] || [[$gate findITerm CLK] getNet] ne $core_net} {
+        flow_fail "[$inst getName] is not clocked through a gate on clk_core"
+    }
+    [$gate findITerm CLK] disconnect
+    lappend sram_gates [list $macro_pin $gate]
 }
-foreach iterm $sram_iterms {
-    $iterm disconnect
-}
-puts "Detached [llength $sram_iterms] SRAM clock pins"
+puts "Detached the clock pins of [llength $sram_gates] SRAM clock gates"
 
 # Root the register file subtree at the centre of its sinks
 set regfile_pins {}
@@ -470,41 +545,102 @@ proc branch_root {pin} {
     return $root
 }
 
-# Delay the early branches of each clock to its free registers
-for {set pass 0} {$pass < $branch_passes} {incr pass} {
-    array unset branch_of
-    set inserted 0
-    foreach clock {clk_core clk_cfg} {
-        lassign [::clock_arrival::measure $clock] name pins means
-        set times {}
-        dict for {pin corners} $pins {
-            dict lappend times [branch_root $pin] [expr {1e12 * [dict get $corners ss]}]
-        }
-        set free [dict get $times ""]
-        set target [expr {[tcl::mathop::+ {*}$free] / [llength $free]}]
-        set early {}
-        dict for {root values} $times {
-            set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-            if {$root ne "" && $target - $mean > $branch_step_ps / 2} {
-                dict set early $root [expr {$target - $mean}]
+# Give each branch's distance ahead of the free registers of its clock at SS, in ps
+# A branch counts every register below it, those behind gates further down included, since a
+# delay buffer ahead of it moves them all. The free registers have the root "".
+proc branch_leads {clock} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    set times {}
+    dict for {pin corners} $pins {
+        set time [expr {1e12 * [dict get $corners ss]}]
+        set root [branch_root $pin]
+        dict lappend times $root $time
+        while {$root ne ""} {
+            set root [branch_root [get_pins -of_objects $root -filter "name == CLK || name == A"]]
+            if {$root ne ""} {
+                dict lappend times $root $time
             }
         }
-        dict for {root lead} $early {
+    }
+    set free [dict get $times ""]
+    set target [expr {[tcl::mathop::+ {*}$free] / [llength $free]}]
+    set leads {}
+    dict for {root values} $times {
+        dict set leads $root [expr {$target - [tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+    return $leads
+}
+
+# Take a delay buffer out and join its loads to its input net again
+proc remove_delay_buffer {inst} {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {![$iterm isOutputSignal]} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
+# Delay the early branches of each clock to its free registers
+# A branch that is early by more than half a delay buffer gets one ahead of its gate. A buffer that
+# leaves its branch further from the free registers than before comes out again, and the branch is
+# left early, because ahead of a large subtree one buffer moves it by much more than its own delay
+# (run r08: the register file subtree went from 10.5 ps early to about 25 ps late at SS).
+set settled {}
+for {set pass 0} {$pass < $branch_passes} {incr pass} {
+    array unset branch_of
+    set trials {}
+    foreach clock {clk_core clk_cfg} {
+        set leads [branch_leads $clock]
+        dict for {root lead} $leads {
+            if {$root eq "" || $lead <= $branch_step_ps / 2 || [get_full_name $root] in $settled} {
+                continue
+            }
             set input [get_pins -of_objects $root -filter "name == CLK || name == A"]
-            if {[dict exists $early [branch_root $input]]} {
+            set parent [branch_root $input]
+            if {[dict exists $leads $parent] && $parent ne "" && [dict get $leads $parent] > $branch_step_ps / 2} {
                 continue
             }
             lassign [sta::pin_location $input] x y
             insert_buffer -buffer_cell $branch_delay_buffer -load_pins $input \
                 -location [list [expr {1e6 * $x}] [expr {1e6 * $y}]] -buffer_name branch_delay -net_name branch_delay_net
-            incr inserted
-            puts [format "%s branch %s: %.1f ps early, delayed" $clock [get_full_name $root] $lead]
+            set driver [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+            lappend trials [list $clock $root $lead [sta::sta_to_db_inst [get_cells -of_objects $driver]]]
         }
     }
-    puts "Branch balance pass $pass: $inserted delay buffers"
-    if {!$inserted} {
+    if {![llength $trials]} {
+        puts "Branch balance pass $pass: no branch early"
         break
     }
+    estimate_parasitics -placement
+
+    # Keep each buffer that brought its branch closer
+    array unset branch_of
+    set kept 0
+    foreach clock {clk_core clk_cfg} {
+        set leads [branch_leads $clock]
+        foreach trial $trials {
+            lassign $trial trial_clock root before buffer
+            if {$trial_clock ne $clock} {
+                continue
+            }
+            set after [dict get $leads $root]
+            if {abs($after) < abs($before)} {
+                incr kept
+                puts [format "%s branch %s: %.1f ps early, delayed to %+.1f ps" $clock [get_full_name $root] $before $after]
+            } else {
+                remove_delay_buffer $buffer
+                lappend settled [get_full_name $root]
+                puts [format "%s branch %s: %.1f ps early, a delay buffer gave %+.1f ps and was taken out" \
+                    $clock [get_full_name $root] $before $after]
+            }
+        }
+    }
+    puts "Branch balance pass $pass: [llength $trials] delay buffers tried, $kept kept"
     estimate_parasitics -placement
 }
 
@@ -520,34 +656,70 @@ proc add_clock_buffer {master name x y net} {
     return $output
 }
 
-# List the tree nets ahead of the gates and the register file subtree
-set tree_nets {}
-set queue [list $core_net]
-while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    lappend tree_nets $net
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isOutputSignal] || [string match regfile_clock_root* [$inst getName]]
-            || ![string match BUF* [[$inst getMaster] getName]]} {
-            continue
-        }
-        set output [[$inst findITerm Y] getNet]
-        if {$output ne "NULL"} {
-            lappend queue $output
+# List the tree nets of a clock down to its gates and the register file subtree
+proc tree_nets_of {root_net} {
+    set nets {}
+    set queue [list $root_net]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        lappend nets $net
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] || [string match regfile_clock_root* [$inst getName]]
+                || ![string match BUF* [[$inst getMaster] getName]]} {
+                continue
+            }
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} {
+                lappend queue $output
+            }
         }
     }
+    return $nets
 }
 
-# Hang each SRAM on the register tree
-# A tap buffer beside a tree net's driver keeps the long wire off the trunk, and a buffer at the
-# macro gives the clock pin a sharp edge. A macro that arrives early gets delay buffers in front
-# of its buffer.
+# Give tap candidates {net arrival distance x y} on tree nets, measured from a point
+# The clock port's own net is a candidate too, timed at one of its loads.
+proc tap_candidates {nets point_x point_y} {
+    set candidates {}
+    foreach net $nets {
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver $term
+            }
+        }
+        if {$driver ne ""} {
+            lassign [$driver getAvgXY] found x y
+            set driver_pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+        } elseif {[llength [$net getBTerms]] && [llength [$net getITerms]]} {
+            set box [[lindex [$net getBTerms] 0] getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            set load [lindex [$net getITerms] 0]
+            set driver_pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+        } else {
+            continue
+        }
+        set distance [expr {(abs($x - $point_x) + abs($y - $point_y)) / double($::dbu)}]
+        lappend candidates [list $net [pin_arrival $driver_pin ss] $distance $x $y]
+    }
+    return $candidates
+}
+
+set tree_nets [tree_nets_of $core_net]
+
+# Hang each SRAM's gate on the register tree
+# A tap buffer beside a tree net's driver keeps the long wire off the trunk. The gate moves beside
+# the macro's clock pin, with a buffer after it, because the gate cell alone turns the pin's 25 fF
+# into an edge of well over 100 ps at SS. The target is the macro's pin, so the gate's delay is
+# counted. A macro that arrives early gets delay buffers ahead of its gate.
 set sram_clock_pins {}
 set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
 set target [expr {[clock_mean clk_core ss] - $sram_clock_advance_ps}]
-foreach iterm $sram_iterms {
+foreach entry $sram_gates {
+    lassign $entry iterm gate
     set inst_name [[$iterm getInst] getName]
     set name [lindex [split $inst_name .] 0]
     set pin [get_pins $inst_name/[[$iterm getMTerm] getName]]
@@ -555,33 +727,191 @@ foreach iterm $sram_iterms {
     set macro_box [[$iterm getInst] getBBox]
     set outward [expr {2 * $pin_x > [$macro_box xMin] + [$macro_box xMax] ? 1 : -1}]
     set buffer_x [expr {$pin_x + $outward * 2 * $dbu}]
-    set candidates {}
-    foreach net $tree_nets {
-        set driver ""
-        foreach term [$net getITerms] {
-            if {[$term isOutputSignal]} {
-                set driver $term
-            }
-        }
-        if {$driver eq ""} {
-            continue
-        }
-        lassign [$driver getAvgXY] found x y
-        set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-        set driver_pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
-        lappend candidates [list $net [pin_arrival $driver_pin ss] $distance $x $y]
-    }
+    set candidates [tap_candidates $tree_nets $pin_x $pin_y]
     set tap_net [add_clock_buffer $buffer_master sram_tap_$name $buffer_x $pin_y $core_net]
-    set buffer_net [add_clock_buffer $buffer_master sram_clock_$name $buffer_x $pin_y $tap_net]
     set tap [$block findInst sram_tap_$name]
-    $iterm connect $buffer_net
-    set miss [hang_tap $tap $pin $target $sram_clock_tolerance_ps $candidates 45.0 "SRAM $inst_name"]
+    $gate setLocation $buffer_x $pin_y
+    [$gate findITerm CLK] connect $tap_net
+    set gate_net [$iterm getNet]
+    $iterm disconnect
+    $iterm connect [add_clock_buffer $buffer_master sram_clock_$name $buffer_x $pin_y $gate_net]
+    set miss [hang_tap $tap $pin $target $sram_clock_tolerance_ps $candidates 65.0 "SRAM $inst_name"]
     if {$miss eq ""} {
         flow_fail "no tree net gives SRAM $inst_name its clock ahead of the target"
     }
-    delay_to_target [get_pins sram_clock_$name/A] $pin $target $sram_clock_tolerance_ps $miss 4 \
+    delay_to_target [get_pins [$gate getName]/CLK] $pin $target $sram_clock_tolerance_ps $miss 4 \
         [list [expr {double($buffer_x) / $dbu}] [expr {double($pin_y) / $dbu}]] sram_delay "SRAM $inst_name"
     lappend sram_clock_pins $pin
+}
+
+# Hang each clock inverter on the tree
+# The target is the mean of the clock's registers at SS, read at a register behind the inverter.
+# Synthesis gives the inverter its smallest size, whose slow edge takes a setup time of over
+# 80 ps at the gates' enable pins, so it is upsized first.
+foreach inverter $falling_inverters {
+    set name [$inverter getName]
+    set net [[$inverter findITerm Y] getNet]
+    set pin ""
+    while {$pin eq ""} {
+        set next ""
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$iterm isOutputSignal]} {
+                continue
+            } elseif {[string match SDF* [$master getName]]} {
+                set pin [get_pins [[$iterm getInst] getName]/CLK]
+                break
+            } elseif {$next eq ""} {
+                set next [[[$iterm getInst] findITerm [expr {[string match ICG* [$master getName]] ? "GCLK" : "Y"}]] getNet]
+            }
+        }
+        if {$pin eq "" && $next eq ""} {
+            flow_fail "no register behind the clock inverter $name"
+        }
+        set net $next
+    }
+    $inverter swapMaster [[ord::get_db] findMaster $clock_inverter_cell]
+    lassign [$inverter getLocation] x y
+    set tap_net [add_clock_buffer $buffer_master inverter_tap_$name $x $y $core_net]
+    [$inverter findITerm A] connect $tap_net
+    estimate_parasitics -placement
+    set target [clock_mean clk_core ss]
+    set title "Clock inverter $name"
+    set miss [hang_tap [$block findInst inverter_tap_$name] $pin $target $sram_clock_tolerance_ps \
+        [tap_candidates $tree_nets $x $y] 200.0 $title]
+    if {$miss eq ""} {
+        flow_fail "no tree net reaches the registers behind $name at the mean"
+    }
+    delay_to_target [get_pins $name/A] $pin $target $sram_clock_tolerance_ps $miss 4 \
+        [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] inverter_delay $title
+}
+
+# Find the free registers at the pins
+# An input pin register takes an input through buffers alone, and an output pin register drives
+# an output through buffers alone. Each set is kept by clock.
+set clock_of_pin [dict create]
+foreach clock {clk_core clk_cfg} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    dict for {pin corners} $pins {
+        dict set clock_of_pin [get_full_name $pin] $clock
+    }
+}
+
+# Note a pin register once, under its clock and kind, unless it is behind a gate
+proc note_pin_register {kind inst} {
+    set clock_pin [get_pins [$inst getName]/CLK]
+    if {[dict exists $::pin_register_seen $inst] || [branch_root $clock_pin] ne ""
+        || ![dict exists $::clock_of_pin [get_full_name $clock_pin]]} {
+        return
+    }
+    dict set ::pin_register_seen $inst 1
+    dict lappend ::pin_registers [list [dict get $::clock_of_pin [get_full_name $clock_pin]] $kind] $inst
+}
+
+# Trace outputs first, so that a register at both kinds of pin counts as an output register
+set pin_registers [dict create]
+set pin_register_seen [dict create]
+array unset branch_of
+set bterms [lsort -command {apply {{a b} {
+    expr {([$a getIoType] eq "OUTPUT" ? 0 : 1) - ([$b getIoType] eq "OUTPUT" ? 0 : 1)}
+}}} [$block getBTerms]]
+foreach bterm $bterms {
+    if {[$bterm getName] in $port_register_skip} {
+        continue
+    }
+    set net [$bterm getNet]
+    if {[$bterm getIoType] eq "OUTPUT"} {
+        for {set level 0} {$level < 16 && $net ne "NULL"} {incr level} {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq ""} {
+                break
+            }
+            set master [[$driver getMaster] getName]
+            if {[string match SDF* $master]} {
+                note_pin_register output $driver
+                break
+            }
+            if {![string match BUF* $master]} {
+                break
+            }
+            set net [[$driver findITerm A] getNet]
+        }
+        continue
+    }
+    set queue [list $net]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master] && [[$iterm getMTerm] getName] eq "A"} {
+                lappend queue [[$inst findITerm Y] getNet]
+            } elseif {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "D"} {
+                note_pin_register input $inst
+            }
+        }
+    }
+}
+
+# Hang the pin registers on leaves of their own
+# An input's minimum delay of 0 counts from the mean register arrival, so each picosecond that
+# its pin register's clock arrives after the mean is a picosecond of hold buffers on the input
+# (run r08: at FF the clock of in_data[5]'s register arrived 41 ps after the mean that its input
+# delay counts from, and the inputs took 678 hold buffers). The input pin registers are hung
+# port_register_lead_ps ahead of the mean at SS, and the output pin registers at the mean, each
+# group on a leaf tapped from the tree like the SRAMs. The clocks check allows 30 ps from the mean
+# at every corner.
+set leaf_master [[ord::get_db] findMaster $port_leaf_buffer]
+dict for {key registers} $pin_registers {
+    lassign $key clock kind
+    set root_net [$block findNet $clock]
+    set nets [tree_nets_of $root_net]
+    set lead [expr {$kind eq "input" ? $port_register_lead_ps : 0}]
+    set target [expr {[clock_mean $clock ss] - $lead}]
+    set groups [expr {int(ceil([llength $registers] / double($port_leaf_size)))}]
+    set xs [lmap inst $registers {lindex [$inst getLocation] 0}]
+    set ys [lmap inst $registers {lindex [$inst getLocation] 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -integer -command [list apply {{axis a b} {
+        expr {[lindex [$a getLocation] $axis] - [lindex [$b getLocation] $axis]}
+    }} $axis] $registers]
+    set size [expr {int(ceil([llength $sorted] / double($groups)))}]
+    for {set group 0} {$group < $groups} {incr group} {
+        set members [lrange $sorted [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+        set sum_x 0
+        set sum_y 0
+        foreach inst $members {
+            lassign [$inst getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set leaf_x [expr {$sum_x / [llength $members]}]
+        set leaf_y [expr {$sum_y / [llength $members]}]
+        set name port_leaf_${clock}_${kind}_$group
+        set tap_net [add_clock_buffer $leaf_master ${name}_tap $leaf_x $leaf_y $root_net]
+        set leaf_net [add_clock_buffer $leaf_master $name $leaf_x $leaf_y $tap_net]
+        foreach inst $members {
+            set clock_pin [$inst findITerm CLK]
+            $clock_pin disconnect
+            $clock_pin connect $leaf_net
+        }
+        estimate_parasitics -placement
+        set pin [get_pins [[lindex $members end] getName]/CLK]
+        set tap [$block findInst ${name}_tap]
+        set title "$clock $kind pin registers $group ([llength $members])"
+        set miss [hang_tap $tap $pin $target $port_register_tolerance_ps [tap_candidates $nets $leaf_x $leaf_y] 45.0 $title]
+        if {$miss eq ""} {
+            flow_fail "no tree net gives $title their clock at the target"
+        }
+        delay_to_target [get_pins $name/A] $pin $target $port_register_tolerance_ps $miss 4 \
+            [list [expr {double($leaf_x) / $dbu}] [expr {double($leaf_y) / $dbu}]] port_delay $title
+    }
 }
 
 # Delay clk_cfg at its root until the trees match

@@ -78,9 +78,11 @@ proc net_signatures {} {
 }
 
 # Route the touched nets
-# The router can stop with DRT-1231 on a pin of an untouched net that it cannot reach past its
-# routed neighbours. That net is then added to the list of nets whose wires come off, and the
-# session ends with code 3 so that the route runs again from the repaired database.
+# The router stops with DRT-1231 when it rips up an untouched net whose wire ends inside its own
+# pin on the edge of a routing window while the access point of the pin lies in the next window.
+# The normal run rips up no such net once the repair cells stay beside their pins. As a guard,
+# that net goes on the list of nets whose wires come off, and the session ends with code 3 so
+# that the route runs again from the repaired database.
 if {$step eq "route"} {
     set extra_file [file join $build_dir 5_3_eco_extra_nets.txt]
     set extra {}
@@ -99,7 +101,26 @@ if {$step eq "route"} {
     set file [open [file join $build_dir 5_3_eco_touched.txt]]
     set touched [string trim [read $file]]
     close $file
+    set relaxed {}
     if {$touched} {
+        # Relax the clock rules on the pin layers
+        # The router drops the taper of the pin vias that it reads back from a routed database and
+        # holds them to the double spacing of the clock rules. That flags close to 300 clock pins
+        # in a block that was clean, and clearing them takes several passes over the whole die.
+        # On these layers the clock nets have little but tapered pin connections, so the rules
+        # take the default spacing for the route and get their own back before the save.
+        foreach rule [$block getNonDefaultRules] {
+            foreach name $eco_relaxed_layers {
+                set layer [[ord::get_db_tech] findLayer $name]
+                set layer_rule [$rule getLayerRule $layer]
+                if {$layer_rule ne "NULL"} {
+                    lappend relaxed $layer_rule [$layer_rule getSpacing]
+                    $layer_rule setSpacing [$layer getSpacing]
+                }
+            }
+        }
+        puts "FLOW ECO clock rules relaxed on $eco_relaxed_layers: [expr {[llength $relaxed] / 2}] layer rules"
+
         utl::teeStringBegin
         set failed [catch {detailed_route -output_drc [file join $report_dir eco_drc.rpt] -verbose 1} message]
         set output [utl::teeStringEnd]
@@ -120,6 +141,22 @@ if {$step eq "route"} {
             exit 3
         }
     }
+    foreach {layer_rule spacing} $relaxed {
+        $layer_rule setSpacing $spacing
+    }
+
+    # Count what the router left
+    set markers 0
+    if {[file exists [file join $report_dir eco_drc.rpt]]} {
+        set handle [open [file join $report_dir eco_drc.rpt]]
+        foreach line [split [read $handle] \n] {
+            if {[string match "violation type:*" $line]} {
+                incr markers
+            }
+        }
+        close $handle
+    }
+    puts "FLOW ECO route markers $markers"
     flow_save 5_3_eco
 
     # Time the result with fresh parasitics
@@ -154,6 +191,33 @@ global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin_pct -max_utilization [expr {100 * $eco_max_utilization}]
 repair_timing -setup -setup_margin $eco_setup_margin_ps -max_utilization [expr {100 * $eco_max_utilization}]
 repair_timing -hold -hold_margin $eco_hold_margin_ps -max_utilization [expr {100 * $eco_max_utilization}]
+
+# Keep new cells in their zone
+# The register file sits in an exclusive region, so a hold buffer that the repair puts beside its
+# flops would be legalized outside the region, 10 to 12 um from its pins, and its two wires would
+# cross the densest routing of the block. A new cell inside a region joins the group of that
+# region before legalization.
+set joined 0
+foreach region [$block getRegions] {
+    set group [lindex [$region getGroups] 0]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $placed_masters $name] || [$inst getPlacementStatus] ne "PLACED" || [$inst getGroup] ne "NULL"} {
+            continue
+        }
+        set bbox [$inst getBBox]
+        set x [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
+        set y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+        foreach box [$region getBoundaries] {
+            if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+                $group addInst $inst
+                incr joined
+                break
+            }
+        }
+    }
+}
+puts "FLOW ECO new cells kept in their zone: $joined"
 
 # Legalize the new and resized cells alone
 # Every cell that kept its place and size is locked for the legalizer, so that only the repair's

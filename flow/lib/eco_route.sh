@@ -4,7 +4,8 @@ set -u
 build=${BUILD:?}
 rm -f "$build/5_3_eco_extra_nets.txt"
 
-# Route until no pin is left without access, up to four sessions
+# Route in one session
+# Another session runs only after DRT-1231, with the wires off the net that was not reached.
 for try in 1 2 3 4; do
   echo "eco_route: session $try"
   ECO_STEP=route openroad -no_init -exit flow/lib/eco.tcl

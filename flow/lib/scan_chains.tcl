@@ -93,6 +93,35 @@ proc scan_port_centre {name} {
         [expr {0.5 * ([$box yMin] + [$box yMax]) * $::to_um}]]
 }
 
+# Find whether a flop captures on the falling edge of its clock port
+# The edge is the flop's own, turned over by every inverter on the way from the port.
+proc scan_flop_falling {flop} {
+    set falling [string match SDFL* [[$flop getMaster] getName]]
+    set net [[$flop findITerm CLK] getNet]
+    for {set level 0} {$level < 64 && $net ne "NULL" && ![llength [$net getBTerms]]} {incr level} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            break
+        }
+        set master [[$driver getMaster] getName]
+        if {[regexp {^(INV|CKINV)} $master]} {
+            set falling [expr {!$falling}]
+        }
+        set net [[$driver findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]] getNet]
+    }
+    return $falling
+}
+
+# Find whether a unit's flops capture on the falling edge
+proc scan_falling {unit} {
+    return [scan_flop_falling [lindex $unit 2 0]]
+}
+
 proc scan_distance {a b} {
     return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
@@ -193,7 +222,7 @@ proc scan_serpentine {units in_pin out_pin} {
 set flops {}
 set clock_of [dict create]
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDF\[HL\]* [[$inst getMaster] getName]]} {
         set root [scan_clock_root [[$inst findITerm CLK] getNet]]
         if {![dict exists $scan_chains $root]} {
             flow_fail "[$inst getName] is clocked from '$root', which no chain takes"
@@ -283,6 +312,7 @@ dict for {key members} $leaf_units {
 # Split each clock into regions and order each region
 # The regions of one clock are upright strips, each running up from the south edge where the scan pins are.
 set chain_flops [dict create]
+set chain_falling [dict create]
 set chain_lanes [dict create]
 set chain_clock [dict create]
 dict for {clock chains} $scan_chains {
@@ -296,7 +326,31 @@ dict for {clock chains} $scan_chains {
     set strips [scan_split [dict get $units_of $clock] [llength $chains] 0]
     foreach entry $by_pins strip $strips {
         lassign $entry chain middle in_pin out_pin
-        lassign [scan_serpentine $strip $in_pin $out_pin] ordered lanes
+
+        # Order the falling-edge flops first
+        # A rising-edge flop ahead of a falling-edge one would pass its bit on in the same cycle.
+        set falling {}
+        set rising {}
+        foreach unit $strip {
+            if {[scan_falling $unit]} {
+                lappend falling $unit
+            } else {
+                lappend rising $unit
+            }
+        }
+        set head {}
+        set from $in_pin
+        if {[llength $falling]} {
+            lassign [scan_serpentine $falling $in_pin $out_pin] head head_lanes
+            set from [scan_centre [lindex $head end]]
+            dict set chain_falling $chain [list [llength $head] $head_lanes]
+        }
+        set ordered {}
+        set lanes ""
+        if {[llength $rising]} {
+            lassign [scan_serpentine $rising $from $out_pin] ordered lanes
+        }
+        set ordered [concat $head $ordered]
         dict set chain_flops $chain $ordered
         dict set chain_lanes $chain $lanes
         dict set chain_clock $chain $clock
@@ -337,7 +391,7 @@ dict for {chain ordered} $chain_flops {
     if {$buffer_pin eq ""} {
         flow_fail "$scan_out_port\[$chain\] has no port buffer"
     }
-    if {![string match TIE* $name] && ![string match SDFH* $name]} {
+    if {![string match TIE* $name] && ![string match SDF\[HL\]* $name]} {
         flow_fail "$scan_out_port\[$chain\] is driven through $name, not buffers from a tie cell or a scan flop"
     }
     $buffer_pin disconnect
@@ -381,6 +435,14 @@ dict for {chain ordered} $chain_flops {
     }
     if {$walked ne $ordered} {
         flow_fail "chain $chain in the netlist differs from its planned order"
+    }
+    set rising_seen 0
+    foreach flop $walked {
+        set falling [scan_flop_falling $flop]
+        if {$falling && $rising_seen} {
+            flow_fail "chain $chain has the falling-edge flop [$flop getName] after a rising-edge one"
+        }
+        set rising_seen [expr {$rising_seen || !$falling}]
     }
     set clocks [lsort -unique [lmap flop $walked {dict get $clock_of $flop}]]
     if {$clocks ne [list [dict get $chain_clock $chain]]} {
@@ -435,6 +497,12 @@ dict for {chain ordered} [lsort -stride 2 -integer -index 0 [dict get $chain_flo
     puts "scan_chains: $line"
 }
 puts $report ""
+dict for {chain entry} $chain_falling {
+    lassign $entry count lanes
+    set line "chain $chain starts with $count falling-edge flops in $lanes"
+    puts $report $line
+    puts "scan_chains: $line"
+}
 dict for {first second} $second_of {
     puts $report "synchronizer [$first getName] shifts into [$second getName] on chain [dict get $on_chain $first]"
 }

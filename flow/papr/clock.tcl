@@ -39,6 +39,21 @@ set sram_clock_buffer BUFx8_ASAP7_75t_L
 set sram_clock_advance_ps 50
 set sram_clock_tolerance_ps 8
 
+# Pin registers
+# The registers that take an input pin directly get leaves of their own, hung this far ahead of
+# their clock's mean at SS, which the hold of the input paths counts from. Those that drive an
+# output pin directly get leaves at the mean. The resets reach only synchronizers, and scan_en no
+# register.
+set port_register_lead_ps 18
+set port_register_tolerance_ps 6
+set port_leaf_buffer BUFx8_ASAP7_75t_L
+set port_leaf_size 24
+set port_register_skip {clk_core clk_cfg rst_core_n rst_cfg_n scan_en}
+
+# Clock inverter
+# Gates for falling-edge registers take the inverted clock from one inverter, sized here.
+set clock_inverter_cell INVx4_ASAP7_75t_L
+
 # Match of the two trees
 # clk_cfg is timed as synchronous to clk_core, so its smaller tree gets buffers at its root until
 # the mean insertion delays at SS lie within clock_match_ps.

@@ -10,3 +10,8 @@ set eco_max_utilization 0.75
 # Slew
 # A margin of 5% keeps the nets that the ECO reroutes under FF's limit of 320 ps.
 set eco_slew_margin_pct 5
+
+# Clock rules relaxed for the route
+# On M1 the clock nets have only tapered pin vias, and on M2 about 30 um of untapered wire
+# besides, which new ECO wires may pass at default spacing.
+set eco_relaxed_layers {M1 M2}

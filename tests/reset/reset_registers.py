@@ -132,7 +132,7 @@ for master, instance, body in statement.findall(text):
     for pin in ("Y", "GCLK"):
         if pin in ports:
             driver[ports[pin]] = (master, ports)
-    if master.startswith("SDFH"):
+    if master.startswith(("SDFH", "SDFL")):
         flops.append((instance, ports.get("CLK")))
 if not flops:
     fail(f"no scan flops in {arguments.netlist}")

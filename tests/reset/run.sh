@@ -59,12 +59,14 @@ for group in AO INVBUF OA SIMPLE; do
 done
 timeout 600 yosys -q -p "read_liberty -ignore_miss_func ${libraries[*]}; write_verilog -noattr $work/cells.v" \
   > "$work/cells.log" 2>&1 || { tail "$work/cells.log"; echo "reset: yosys failed"; exit 1; }
-masters=$(grep -o -E '^ *SDFH[A-Za-z0-9_]+' "$work/netlist.v" | sort -u || true)
+masters=$(grep -o -E '^ *SDF[HL][A-Za-z0-9_]+' "$work/netlist.v" | sort -u || true)
 [ -n "$masters" ] || { echo "reset: no scan flops in the netlist"; exit 1; }
 {
   echo '`timescale 1ns / 1ps'
   for master in $masters; do
-    sed "s/SCAN_FLOP/$master/" tests/scan/scan_flop.v
+    edge=posedge
+    [[ $master == SDFL* ]] && edge=negedge
+    sed -e "s/SCAN_FLOP/$master/" -e "s/posedge CLK/$edge CLK/" tests/scan/scan_flop.v
   done
 } > "$work/flops.v"
 

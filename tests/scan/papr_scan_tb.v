@@ -7,6 +7,9 @@ module papr_scan_tb;
   // Chain lengths, 16 bits a chain with chain 0 lowest, and the chains that invert
   parameter [127:0] LENGTHS = 128'd0;
   parameter [7:0]   INVERTED = 8'd0;
+  // Chains that start with falling-edge flops, which take scan_in half a cycle before the
+  // rising edge and so shorten the chain by one shift cycle
+  parameter [7:0]   FALLING_HEAD = 8'd0;
   parameter integer SEED = 1;
 
   localparam integer CHAINS = 8;
@@ -61,7 +64,7 @@ module papr_scan_tb;
     seed = SEED;
     longest = 0;
     for (chain = 0; chain < CHAINS; chain = chain + 1) begin
-      length[chain] = LENGTHS[16*chain +: 16];
+      length[chain] = LENGTHS[16*chain +: 16] - FALLING_HEAD[chain];
       first_known[chain] = -1;
       compared[chain] = 0;
       matched[chain] = 0;
@@ -73,13 +76,17 @@ module papr_scan_tb;
     cycles = longest + EXTRA;
     $display("scan: shifting %0d cycles, longest chain %0d", cycles, longest);
 
-    // Shift a random pattern in and sample every chain end before the next edge
-    clock = 1'b0;
+    // Shift a random pattern in and sample every chain end after each rising edge
+    // scan_in changes 1 ns after a rising edge, as the shift constraints allow, so that the
+    // falling-edge flops at the head of a chain take it half a cycle before the rising ones.
+    clock = 1'b1;
+    #1;
     for (cycle = 0; cycle < cycles; cycle = cycle + 1) begin
       pattern[cycle] = $random(seed);
       scan_in = pattern[cycle];
+      #4 clock = 1'b0;
       #5 clock = 1'b1;
-      #5 clock = 1'b0;
+      #1;
       for (chain = 0; chain < CHAINS; chain = chain + 1) begin
         bit = scan_out[chain];
         if (bit !== 1'b0 && bit !== 1'b1) begin

@@ -34,8 +34,10 @@ libraries=("$platform"/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_{LVT,SLVT}_SS_
 yosys -q -p "read_liberty -ignore_miss_func ${libraries[*]}; write_verilog -noattr $work/cells.v"
 {
   echo '`timescale 1ns / 1ps'
-  for master in $(grep -o -E '^ *SDFH[A-Za-z0-9_]+' "$work/netlist.v" | sort -u); do
-    sed "s/SCAN_FLOP/$master/" tests/scan/scan_flop.v
+  for master in $(grep -o -E '^ *SDF[HL][A-Za-z0-9_]+' "$work/netlist.v" | sort -u); do
+    edge=posedge
+    [[ $master == SDFL* ]] && edge=negedge
+    sed -e "s/SCAN_FLOP/$master/" -e "s/posedge CLK/$edge CLK/" tests/scan/scan_flop.v
   done
   for master in $(grep -o -E '^ *(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]+' "$work/netlist.v" | sort -u); do
     echo "module $master; endmodule"
@@ -43,24 +45,25 @@ yosys -q -p "read_liberty -ignore_miss_func ${libraries[*]}; write_verilog -noat
 } > "$work/flops.v"
 
 # Read lengths and polarities from the chain description
-read -r length_bits inverted count < <(awk '
+read -r length_bits inverted count falling < <(awk '
   $1 ~ /^[0-7]$/ { length_of[$1] = $3; if ($4 == "inverted") mask += 2 ^ $1; count++ }
+  $1 == "chain" && $3 == "starts" { heads += 2 ^ $2 }
   END {
     bits = "128'"'"'h"
     for (chain = 7; chain >= 0; chain--)
       bits = bits sprintf("%04x", length_of[chain])
-    print bits, mask + 0, count + 0
+    print bits, mask + 0, count + 0, heads + 0
   }' "$report")
 if [ "$count" -ne 8 ]; then
   echo "scan: $report describes $count chains, not 8"
   exit 1
 fi
-echo "scan: chain lengths $length_bits, inverting chains mask $inverted"
+echo "scan: chain lengths $length_bits, inverting chains mask $inverted, falling-edge heads mask $falling"
 
 # Build and run
 echo "scan: compiling with Icarus"
 iverilog -g2005 -s papr_scan_tb -o "$work/sim" \
-  -P "papr_scan_tb.LENGTHS=$length_bits" -P "papr_scan_tb.INVERTED=$inverted" \
+  -P "papr_scan_tb.LENGTHS=$length_bits" -P "papr_scan_tb.INVERTED=$inverted" -P "papr_scan_tb.FALLING_HEAD=$falling" \
   "$work/flops.v" "$work/cells.v" tb/models/*.v "$work/netlist.v" tests/scan/papr_scan_tb.v \
   > "$work/compile.log" 2>&1 || { tail -n 20 "$work/compile.log"; exit 1; }
 echo "scan: simulating shift mode"
