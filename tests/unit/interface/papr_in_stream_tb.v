@@ -342,10 +342,26 @@ module papr_in_stream_tb;
     end
   endtask
 
+  // applied set on clk_cfg
+  // clk_cfg runs at 500 MHz in phase with clk_core, so the set changes only at every second
+  // rising clk_core edge. The falling-edge copy in the unit would race a change made anywhere else.
+  reg         cfg_edge = 1'b0;
+  reg         applied_load = 1'b0;
+  reg [306:0] applied_next = 307'd0;
+
+  always @(posedge clk) begin
+    if (applied_load)
+      applied <= applied_next;
+  end
+
   always @(negedge clk) begin
-    if (below(8) == 0)
-      applied <= {random32(0), random32(0), random32(0), random32(0), random32(0),
-                  random32(0), random32(0), random32(0), random32(0), random32(0)};
+    cfg_edge = !cfg_edge;
+    applied_load <= 1'b0;
+    if (cfg_edge && below(4) == 0) begin
+      applied_load <= 1'b1;
+      applied_next <= {random32(0), random32(0), random32(0), random32(0), random32(0),
+                       random32(0), random32(0), random32(0), random32(0), random32(0)};
+    end
 
     // the source runs on while the pin is low
     if (seen_accept) begin
