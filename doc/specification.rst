@@ -578,10 +578,13 @@ replaces every flop by a scan flop. The scan ports are in the RTL, and the
 scan outputs are tied low until the chains are stitched.
 
 Seven chains take the clk_core flops and chain 7 the clk_cfg flops. The
-falling-edge copies of the applied set stand at the head of their chains,
-because a rising-edge flop ahead of a falling-edge one would pass its bit
-on in the same cycle. A chain that starts with falling-edge flops shifts a
-bit from ``scan_in`` to ``scan_out`` in one cycle less than its flop count. The
+falling-edge copies of the applied set follow the first flop of their
+chain, which captures on the rising edge, so that ``scan_in`` has a full
+cycle less its input delay in functional timing, where SI is checked
+whatever SE holds. The chain then changes edge only twice. The first flop
+passes its bit to the falling-edge flops in the same cycle, so a chain with
+falling-edge flops shifts a bit from ``scan_in`` to ``scan_out`` in one cycle
+less than its flop count. The
 chains are first stitched by placement, in upright strips of equal flop
 count over the core, so that the flow can be checked before the clock tree.
 Once the tree is built they are stitched again by clock leaf: each chain

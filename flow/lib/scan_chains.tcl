@@ -327,8 +327,7 @@ dict for {clock chains} $scan_chains {
     foreach entry $by_pins strip $strips {
         lassign $entry chain middle in_pin out_pin
 
-        # Order the falling-edge flops first
-        # A rising-edge flop ahead of a falling-edge one would pass its bit on in the same cycle.
+        # Split the strip by capture edge
         set falling {}
         set rising {}
         foreach unit $strip {
@@ -338,12 +337,42 @@ dict for {clock chains} $scan_chains {
                 lappend rising $unit
             }
         }
+
+        # Head the chain with one rising-edge flop, then the falling-edge flops
+        # Functional timing checks SI whatever SE holds, and scan_in has a full cycle less its
+        # input delay only into a rising-edge flop. The falling-edge group follows at once, so
+        # that the chain changes edge twice and shifts in one cycle less than its flop count.
         set head {}
         set from $in_pin
         if {[llength $falling]} {
-            lassign [scan_serpentine $falling $in_pin $out_pin] head head_lanes
-            set from [scan_centre [lindex $head end]]
+            set nearest {}
+            foreach unit $rising {
+                foreach flop [lindex $unit 2] {
+                    if {[dict exists $second_of $flop] || $flop in $seconds} {
+                        continue
+                    }
+                    set distance [scan_distance $in_pin [scan_centre $flop]]
+                    if {![llength $nearest] || $distance < [lindex $nearest 0]} {
+                        set nearest [list $distance $flop]
+                    }
+                }
+            }
+            if {![llength $nearest]} {
+                flow_fail "chain $chain has no rising-edge flop to head its falling-edge flops"
+            }
+            set first [lindex $nearest 1]
+            set kept {}
+            foreach unit $rising {
+                set members [lsearch -all -inline -not -exact [lindex $unit 2] $first]
+                if {[llength $members]} {
+                    lappend kept [lreplace $unit 2 2 $members]
+                }
+            }
+            set rising $kept
+            lassign [scan_serpentine $falling [scan_centre $first] $out_pin] head head_lanes
             dict set chain_falling $chain [list [llength $head] $head_lanes]
+            set head [concat [list $first] $head]
+            set from [scan_centre [lindex $head end]]
         }
         set ordered {}
         set lanes ""
@@ -436,8 +465,11 @@ dict for {chain ordered} $chain_flops {
     if {$walked ne $ordered} {
         flow_fail "chain $chain in the netlist differs from its planned order"
     }
+    if {[scan_flop_falling [lindex $walked 0]]} {
+        flow_fail "chain $chain starts with the falling-edge flop [[lindex $walked 0] getName]"
+    }
     set rising_seen 0
-    foreach flop $walked {
+    foreach flop [lrange $walked 1 end] {
         set falling [scan_flop_falling $flop]
         if {$falling && $rising_seen} {
             flow_fail "chain $chain has the falling-edge flop [$flop getName] after a rising-edge one"
@@ -499,7 +531,7 @@ dict for {chain ordered} [lsort -stride 2 -integer -index 0 [dict get $chain_flo
 puts $report ""
 dict for {chain entry} $chain_falling {
     lassign $entry count lanes
-    set line "chain $chain starts with $count falling-edge flops in $lanes"
+    set line "chain $chain starts with one rising-edge flop and $count falling-edge flops in $lanes"
     puts $report $line
     puts "scan_chains: $line"
 }

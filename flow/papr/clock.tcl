@@ -32,9 +32,10 @@ set branch_passes 4
 # SRAM clocks
 # The tree builder would put the macros on a tree of their own. Their clock pins are detached
 # before the tree is built, and each is then hung on the register tree, about 50 ps ahead of the
-# flops at SS, through a tap buffer beside the tree net and a buffer at the macro. The lead covers
-# the macros' 50 ps hold on their write inputs. The read paths need none of it, since they keep
-# about 550 ps of setup slack at SS (run r07).
+# flops at SS, through a tap buffer beside the tree net, the macro's clock gate and a buffer at
+# the macro. At SS the lead covers the macros' 50 ps hold on their write inputs. At FF it is about
+# 30 ps, and hold repair covers the rest. The read paths need none of it, since they keep about
+# 550 ps of setup slack at SS (run r07).
 set sram_clock_buffer BUFx8_ASAP7_75t_L
 set sram_clock_advance_ps 50
 set sram_clock_tolerance_ps 8

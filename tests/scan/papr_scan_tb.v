@@ -7,8 +7,8 @@ module papr_scan_tb;
   // Chain lengths, 16 bits a chain with chain 0 lowest, and the chains that invert
   parameter [127:0] LENGTHS = 128'd0;
   parameter [7:0]   INVERTED = 8'd0;
-  // Chains that start with falling-edge flops, which take scan_in half a cycle before the
-  // rising edge and so shorten the chain by one shift cycle
+  // Chains with falling-edge flops behind their first flop, which pass its bit on half a cycle
+  // after it takes it and so shorten the chain by one shift cycle
   parameter [7:0]   FALLING_HEAD = 8'd0;
   parameter integer SEED = 1;
 
@@ -77,8 +77,7 @@ module papr_scan_tb;
     $display("scan: shifting %0d cycles, longest chain %0d", cycles, longest);
 
     // Shift a random pattern in and sample every chain end after each rising edge
-    // scan_in changes 1 ns after a rising edge, as the shift constraints allow, so that the
-    // falling-edge flops at the head of a chain take it half a cycle before the rising ones.
+    // scan_in changes 1 ns after a rising edge, as the shift constraints allow.
     clock = 1'b1;
     #1;
     for (cycle = 0; cycle < cycles; cycle = cycle + 1) begin

@@ -58,7 +58,7 @@ if [ "$count" -ne 8 ]; then
   echo "scan: $report describes $count chains, not 8"
   exit 1
 fi
-echo "scan: chain lengths $length_bits, inverting chains mask $inverted, falling-edge heads mask $falling"
+echo "scan: chain lengths $length_bits, inverting chains mask $inverted, chains with falling-edge flops mask $falling"
 
 # Build and run
 echo "scan: compiling with Icarus"
