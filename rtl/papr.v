@@ -158,16 +158,20 @@ module papr #(
   wire         input_macro;
   wire [3:0]   config_grid;
   reg  [15:0]  threshold;
-  wire [31:0]  step_spill = config_grid[1] ? grid_config1[47:16] : grid_config0[47:16];
-  wire [127:0] mask_low = config_grid[2] ? grid_config1[178:51] : grid_config0[178:51];
-  wire [127:0] mask_high = config_grid[3] ? grid_config1[306:179] : grid_config0[306:179];
+  reg  [31:0]  step_spill;
+  reg  [127:0] mask_low;
+  reg  [127:0] mask_high;
 
-  // Register the threshold on the rising edge
-  // The copies capture on the falling edge, and the clipper's square of the threshold takes
-  // most of a cycle, more than the half cycle left after a copy. The threshold changes only
-  // when a symbol starts processing, thousands of cycles ahead of its clip pass.
+  // Register the selected configuration on the rising edge
+  // The copies capture on the falling edge, and the clipper's square of the threshold, the
+  // sequencer's mask lookup and the projector's spill bounds each take more than the half cycle
+  // left after a copy. The selection changes only when a symbol starts processing, at least
+  // three cycles ahead of the first pass that reads it.
   always @(posedge clk_core) begin
     threshold <= config_grid[0] ? grid_config1[15:0] : grid_config0[15:0];
+    step_spill <= config_grid[1] ? grid_config1[47:16] : grid_config0[47:16];
+    mask_low <= config_grid[2] ? grid_config1[178:51] : grid_config0[178:51];
+    mask_high <= config_grid[3] ? grid_config1[306:179] : grid_config0[306:179];
   end
 
   // Sequencer

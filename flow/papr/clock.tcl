@@ -42,10 +42,12 @@ set sram_clock_tolerance_ps 8
 
 # Pin registers
 # The registers that take an input pin directly get leaves of their own, hung this far ahead of
-# their clock's mean at SS, which the hold of the input paths counts from. Those that drive an
+# their clock's mean at SS, which the hold of the input paths counts from. The lead also widens
+# the spread of the clock, whose latest registers sit in the register file about 27 ps after the
+# mean (run r09), so it is kept to what leaves the spread within 50 ps. Those that drive an
 # output pin directly get leaves at the mean. The resets reach only synchronizers, and scan_en no
 # register.
-set port_register_lead_ps 18
+set port_register_lead_ps 14
 set port_register_tolerance_ps 6
 set port_leaf_buffer BUFx8_ASAP7_75t_L
 set port_leaf_size 24
