@@ -130,6 +130,8 @@ module papr_in_stream_tb;
   integer resets_both_full = 0;
   integer accepts_after_reset = 0;
   integer entry_accepts = 0;
+  integer copy_checks = 0;
+  integer copy_changes = 0;
 
   integer index;
   reg [63:0] word;
@@ -191,6 +193,8 @@ module papr_in_stream_tb;
       next_grid = 1'b0;
       release_wait = -1;
       previous_reset <= 1'b1;
+      model_config[0] = applied;
+      model_config[1] = applied;
     end else begin
       edges_since_reset = edges_since_reset + 1;
       previous_reset <= 1'b0;
@@ -222,6 +226,8 @@ module papr_in_stream_tb;
           model_word[{model_fill, 7'd0}] = pending_data;
           expect_write = 1'b1;
           expect_word = {model_fill, 7'd0, pending_data};
+          if (model_config[model_fill] !== applied)
+            copy_changes = copy_changes + 1;
           model_config[model_fill] = applied;
         end else if (model_open) begin
           model_word[{model_fill, model_count[6:0]}] = pending_data;
@@ -239,6 +245,15 @@ module papr_in_stream_tb;
           stray_beats = stray_beats + 1;
         end
       end
+
+      // compare both copies with the rising-edge copy of this edge
+      // The unit copies on the falling edge before, so a register that samples the copies here must
+      // already get the set that a rising-edge copy takes at this edge.
+      if (grid_config0 !== model_config[0])
+        fail("grid_config0 against the rising-edge copy");
+      if (grid_config1 !== model_config[1])
+        fail("grid_config1 against the rising-edge copy");
+      copy_checks = copy_checks + 1;
 
       // the unit frees a grid at the edge that ends its release pulse
       model_full = model_full & ~release_grid;
@@ -520,8 +535,9 @@ module papr_in_stream_tb;
 
     $display("in_stream: %0d starts, %0d completions, %0d releases, %0d restarts, %0d stray beats",
              starts, completions, releases, restarts, stray_beats);
+    $display("in_stream: copies compared at %0d edges, %0d starts changed a copy", copy_checks, copy_changes);
     if (both_full_cycles == 0 || closing_wait_cycles == 0 || resets_in_symbol == 0 || resets_both_full == 0
-        || accepts_after_reset == 0 || entry_accepts == 0 || restarts == 0) begin
+        || accepts_after_reset == 0 || entry_accepts == 0 || restarts == 0 || copy_changes == 0) begin
       errors = errors + 1;
       $display("ERROR a case was not reached");
     end

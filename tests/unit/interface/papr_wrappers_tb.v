@@ -31,6 +31,7 @@ module papr_wrappers_tb;
   endtask
 
   // memories
+  reg          memory_test_enable = 1'b0;
   reg          grid_enable = 1'b0;
   reg          grid_write = 1'b0;
   reg  [7:0]   grid_address = 8'd0;
@@ -43,21 +44,45 @@ module papr_wrappers_tb;
   wire [63:0]  spectrum_read_data;
 
   papr_sram_grid u_grid (
-    .clk        (clk),
-    .enable     (grid_enable),
-    .write      (grid_write),
-    .address    (grid_address),
-    .write_data (grid_write_data),
-    .read_data  (grid_read_data)
+    .clk         (clk),
+    .test_enable (memory_test_enable),
+    .enable      (grid_enable),
+    .write       (grid_write),
+    .address     (grid_address),
+    .write_data  (grid_write_data),
+    .read_data   (grid_read_data)
   );
 
   papr_sram_spectrum u_spectrum (
-    .clk        (clk),
-    .enable     (spectrum_enable),
-    .write      (spectrum_write),
-    .address    (spectrum_address),
-    .write_data (spectrum_write_data),
-    .read_data  (spectrum_read_data)
+    .clk         (clk),
+    .test_enable (memory_test_enable),
+    .enable      (spectrum_enable),
+    .write       (spectrum_write),
+    .address     (spectrum_address),
+    .write_data  (spectrum_write_data),
+    .read_data   (spectrum_read_data)
+  );
+
+  // ungated macros on the same inputs
+  wire [127:0] grid_reference_data;
+  wire [63:0]  spectrum_reference_data;
+
+  fakeram_256x128 u_grid_reference (
+    .clk     (clk),
+    .ce_in   (grid_enable),
+    .we_in   (grid_write),
+    .addr_in (grid_address),
+    .wd_in   (grid_write_data),
+    .rd_out  (grid_reference_data)
+  );
+
+  fakeram7_128x64 u_spectrum_reference (
+    .clk     (clk),
+    .ce_in   (spectrum_enable),
+    .we_in   (spectrum_write),
+    .addr_in (spectrum_address),
+    .wd_in   (spectrum_write_data),
+    .rd_out  (spectrum_reference_data)
   );
 
   // clock gate
@@ -111,10 +136,67 @@ module papr_wrappers_tb;
   always @(posedge gated_clock)
     gated_edges = gated_edges + 1;
 
+  // macro clock edges
+  // Count only edges that reach 1, because the gate latch is unknown until the first low phase.
+  reg     memory_checks = 1'b0;
+  reg     grid_edge_seen = 1'b0;
+  reg     spectrum_edge_seen = 1'b0;
+  integer grid_edges = 0;
+  integer spectrum_edges = 0;
+  integer grid_open_cycles = 0;
+  integer spectrum_open_cycles = 0;
+  integer test_cycles = 0;
+  integer compared_cycles = 0;
+  integer grid_differences;
+  integer spectrum_differences;
+
+  always @(posedge u_grid.u_macro.clk)
+    if (u_grid.u_macro.clk === 1'b1) begin
+      grid_edge_seen = 1'b1;
+      grid_edges = grid_edges + 1;
+    end
+
+  always @(posedge u_spectrum.u_macro.clk)
+    if (u_spectrum.u_macro.clk === 1'b1) begin
+      spectrum_edge_seen = 1'b1;
+      spectrum_edges = spectrum_edges + 1;
+    end
+
+  // compare with the ungated macros every cycle
+  // The memory inputs change only at falling edges, so they still hold the values of this edge.
+  always @(posedge clk) begin
+    #0.2;
+    if (memory_checks) begin
+      if (grid_edge_seen !== (grid_enable | memory_test_enable))
+        fail("grid macro clock edge against enable and test_enable");
+      if (spectrum_edge_seen !== (spectrum_enable | memory_test_enable))
+        fail("spectrum macro clock edge against enable and test_enable");
+      if (grid_enable | memory_test_enable)
+        grid_open_cycles = grid_open_cycles + 1;
+      if (spectrum_enable | memory_test_enable)
+        spectrum_open_cycles = spectrum_open_cycles + 1;
+      if (memory_test_enable)
+        test_cycles = test_cycles + 1;
+      if (grid_read_data !== grid_reference_data)
+        fail("grid read data against the ungated macro");
+      if (spectrum_read_data !== spectrum_reference_data)
+        fail("spectrum read data against the ungated macro");
+      compared_cycles = compared_cycles + 1;
+    end
+    grid_edge_seen = 1'b0;
+    spectrum_edge_seen = 1'b0;
+  end
+
+  integer seed = 1;
+
   initial begin
+    if ($value$plusargs("seed=%d", seed))
+      random_state = random_state ^ {32'b0, seed};
+
     // fill both memories through the ports
     $display("wrappers: memory fill");
     @(negedge clk);
+    memory_checks = 1'b1;
     for (index = 0; index < 256; index = index + 1) begin
       grid_enable = 1'b1;
       grid_write = 1'b1;
@@ -130,8 +212,9 @@ module papr_wrappers_tb;
     end
 
     // random accesses, with the enable low in some cycles
-    $display("wrappers: random memory accesses");
+    $display("wrappers: random memory accesses, test_enable high in cycles 8000 to 9999");
     for (cycle = 0; cycle < 20000; cycle = cycle + 1) begin
+      memory_test_enable = (cycle >= 8000 && cycle < 10000) || random32(0) % 16 == 0;
       grid_enable = random32(0) % 4 != 0;
       grid_write = random32(0) % 3 == 0;
       grid_address = random32(0);
@@ -164,7 +247,25 @@ module papr_wrappers_tb;
     end
     grid_enable = 1'b0;
     spectrum_enable = 1'b0;
+    memory_test_enable = 1'b0;
     $display("wrappers:   %0d grid accesses, %0d idle cycles", grid_reads, grid_holds);
+
+    // compare the final contents with the ungated macros
+    @(negedge clk);
+    grid_differences = 0;
+    for (index = 0; index < 256; index = index + 1)
+      if (u_grid.u_macro.memory[index] !== u_grid_reference.memory[index])
+        grid_differences = grid_differences + 1;
+    spectrum_differences = 0;
+    for (index = 0; index < 128; index = index + 1)
+      if (u_spectrum.u_macro.memory[index] !== u_spectrum_reference.memory[index])
+        spectrum_differences = spectrum_differences + 1;
+    $display("wrappers:   final contents, %0d of 256 grid and %0d of 128 spectrum words differ from the ungated macros",
+             grid_differences, spectrum_differences);
+    if (grid_differences != 0)
+      fail("grid contents against the ungated macro");
+    if (spectrum_differences != 0)
+      fail("spectrum contents against the ungated macro");
 
     // enables that change in both clock phases
     $display("wrappers: clock gate");
@@ -210,6 +311,18 @@ module papr_wrappers_tb;
              entries_checked, releases_checked);
     if (entries_checked == 0 || releases_checked == 0)
       fail("no full reset entry or release");
+
+    // macro clock edges over the whole run
+    $display("wrappers: macro clock edges");
+    $display("wrappers:   grid %0d edges in %0d cycles with enable or test_enable", grid_edges, grid_open_cycles);
+    $display("wrappers:   spectrum %0d edges in %0d cycles with enable or test_enable", spectrum_edges,
+             spectrum_open_cycles);
+    $display("wrappers:   %0d cycles compared with the ungated macros, %0d with test_enable high", compared_cycles,
+             test_cycles);
+    if (grid_edges != grid_open_cycles)
+      fail("grid macro clock edge count");
+    if (spectrum_edges != spectrum_open_cycles)
+      fail("spectrum macro clock edge count");
 
     if (errors == 0)
       $display("PASS papr_wrappers");
