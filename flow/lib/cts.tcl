@@ -111,14 +111,21 @@ proc clock_mean {clock corner} {
 }
 
 # Sort register arrivals by clock, corner and group
-# Groups are the top-level units, with the register file's cells apart.
+# Groups are the top-level units, with the register file's cells apart and the registers of the
+# top module in one group.
 proc clock_groups {} {
     set groups {}
     foreach clock {clk_core clk_cfg} {
         lassign [::clock_arrival::measure $clock] name pins means
         dict for {pin corners} $pins {
             set inst [sta::get_full_name [$pin instance]]
-            set group [expr {[string match $::regfile_pattern $inst] ? "regfile" : [lindex [split $inst .] 0]}]
+            if {[string match $::regfile_pattern $inst]} {
+                set group regfile
+            } elseif {[string first . $inst] < 0} {
+                set group top
+            } else {
+                set group [lindex [split $inst .] 0]
+            }
             dict for {corner time} $corners {
                 dict lappend groups [list $clock $corner all] [expr {1e12 * $time}]
                 dict lappend groups [list $clock $corner $group] [expr {1e12 * $time}]
@@ -272,7 +279,7 @@ if {$step eq "route"} {
 
     flow_dont_use_fast 0
     repair_timing -setup \
-        -setup_margin $setup_margin_ps \
+        -setup_margin $route_setup_margin_ps \
         -repair_tns 100 \
         -max_utilization [expr {100 * $max_utilization}]
     if {[dict get [flow_slvt_share] share] > $slvt_share_max} {
@@ -590,6 +597,11 @@ proc remove_delay_buffer {inst} {
 # leaves its branch further from the free registers than before comes out again, and the branch is
 # left early, because ahead of a large subtree one buffer moves it by much more than its own delay
 # (run r08: the register file subtree went from 10.5 ps early to about 25 ps late at SS).
+# The register file subtree is never delayed. Its read registers launch the worst paths of the
+# block, and its dense tree reads slower at global route than the placement estimate that this
+# balance sees: in run r10 a buffer kept for 13.5 ps of lead left its leaves about 30 ps late at
+# global route, and the read data reached the clipper's squares with 2.7 ps, while the paths into
+# the register file kept 147 ps.
 set settled {}
 for {set pass 0} {$pass < $branch_passes} {incr pass} {
     array unset branch_of
@@ -597,7 +609,8 @@ for {set pass 0} {$pass < $branch_passes} {incr pass} {
     foreach clock {clk_core clk_cfg} {
         set leads [branch_leads $clock]
         dict for {root lead} $leads {
-            if {$root eq "" || $lead <= $branch_step_ps / 2 || [get_full_name $root] in $settled} {
+            if {$root eq "" || $lead <= $branch_step_ps / 2 || [get_full_name $root] in $settled
+                || [string match regfile_clock_root* [get_full_name $root]]} {
                 continue
             }
             set input [get_pins -of_objects $root -filter "name == CLK || name == A"]
@@ -745,37 +758,47 @@ foreach entry $sram_gates {
 }
 
 # Hang each clock inverter on the tree
-# The target is the mean of the clock's registers at SS, read at a register behind the inverter.
-# Synthesis gives the inverter its smallest size, whose slow edge takes a setup time of over
-# 80 ps at the gates' enable pins, so it is upsized first.
+# The target is the mean of the clock's registers at SS. It is read at one register behind the
+# inverter, moved by that register's distance from the mean of all registers behind it, since the
+# gated trees below spread by 30 ps and more (run r10: one register met the mean within 5 ps while
+# the copies behind the inverter arrived 25 to 45 ps late at global route). Synthesis gives the
+# inverter its smallest size, whose slow edge takes a setup time of over 80 ps at the gates'
+# enable pins, so it is upsized first.
 foreach inverter $falling_inverters {
     set name [$inverter getName]
-    set net [[$inverter findITerm Y] getNet]
-    set pin ""
-    while {$pin eq ""} {
-        set next ""
+    set nets [list [[$inverter findITerm Y] getNet]]
+    set behind {}
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
         foreach iterm [$net getITerms] {
             set master [[$iterm getInst] getMaster]
             if {[$iterm isOutputSignal]} {
                 continue
             } elseif {[string match SDF* [$master getName]]} {
-                set pin [get_pins [[$iterm getInst] getName]/CLK]
-                break
-            } elseif {$next eq ""} {
-                set next [[[$iterm getInst] findITerm [expr {[string match ICG* [$master getName]] ? "GCLK" : "Y"}]] getNet]
+                lappend behind [get_pins [[$iterm getInst] getName]/CLK]
+            } else {
+                lappend nets [[[$iterm getInst] findITerm [expr {[string match ICG* [$master getName]] ? "GCLK" : "Y"}]] getNet]
             }
         }
-        if {$pin eq "" && $next eq ""} {
-            flow_fail "no register behind the clock inverter $name"
-        }
-        set net $next
     }
+    if {![llength $behind]} {
+        flow_fail "no register behind the clock inverter $name"
+    }
+    set pin [lindex $behind 0]
     $inverter swapMaster [[ord::get_db] findMaster $clock_inverter_cell]
     lassign [$inverter getLocation] x y
     set tap_net [add_clock_buffer $buffer_master inverter_tap_$name $x $y $core_net]
     [$inverter findITerm A] connect $tap_net
     estimate_parasitics -placement
-    set target [clock_mean clk_core ss]
+    set sum 0.0
+    foreach register $behind {
+        set sum [expr {$sum + [pin_arrival $register ss]}]
+    }
+    set offset [expr {[pin_arrival $pin ss] - $sum / [llength $behind]}]
+    set target [expr {[clock_mean clk_core ss] + $offset}]
+    puts [format "Clock inverter %s drives %d registers, read at %s %+.1f ps from their mean" \
+        $name [llength $behind] [get_full_name $pin] $offset]
     set title "Clock inverter $name"
     set miss [hang_tap [$block findInst inverter_tap_$name] $pin $target $sram_clock_tolerance_ps \
         [tap_candidates $tree_nets $x $y] 200.0 $title]

@@ -71,4 +71,8 @@ set hold_margin_ps 10
 
 # Repair at global route
 # Global-route parasitics stand close to the routed ones, so hold keeps only a small margin there.
+# Setup is repaired up to a margin at global route, because the repair after the tree sees
+# placement parasitics, which read about 50 ps better on the worst paths. Without it the block
+# reached global route with 32 endpoints under 25 ps and SLVT on 0.03% of its cells (run r10).
 set route_hold_margin_ps 5
+set route_setup_margin_ps 30
