@@ -105,13 +105,18 @@ puts [format "Register file zone %.1f x %.1f um at %.1f %.1f for %d cells of %.0
     $zone_width $zone_height $zone_x $zone_y [llength $regfile_insts] $regfile_area]
 
 # Cut rows under halos and insert taps
-# Row segments narrower than 14 um are removed, since they would get no tap within reach.
+# Row segments narrower than 14 um are removed, since they would get no tap within reach. Above
+# and below a macro the rows keep a little more than the halo, because the grid ends its M5
+# straps 1.56 um from a macro. With the halo alone, the row whose top rail lay 1.04 um under the
+# north macros had a VSS rail that met no strap for 27 um, and a clock buffer on it read 3.53% of
+# static drop against 3% (run r10).
+set row_halo_y 1.1
 tapcell \
     -distance $tap_distance \
     -tapcell_master $tap_master \
     -endcap_master $tap_master \
     -halo_width_x $macro_halo \
-    -halo_width_y $macro_halo \
+    -halo_width_y $row_halo_y \
     -row_min_width $row_min_width
 
 # Place pins by interface
