@@ -203,3 +203,141 @@ collisions) before they were made.
        later resets the logic, at entry and at release.
      - unit benches in ``tests/unit/interface/``, ``core_reset``,
        ``cfg_reset``
+
+Release 1.1 changes
+-------------------
+
+The release 1.1 work recovers setup margin, SRAM clock power and hold buffers with
+the function, ports, clocks and outline of 1.0. Its plan was reviewed before
+the work started (rows P1 to P5). The changes that alter the architecture,
+the SRAM clock gates and the falling-edge capture of the configuration
+copies, were then reviewed apart from their design by working the cases
+below through the RTL, with scratch simulations of a gated macro, the copy
+timing and a core reset in mid-pass, and a run of the locked bench against
+poisoned macro models (rows V1 to V8).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Copies of the grid-select register share its input, enable, reset
+       and clock, so synthesis merges them back into one flop of about 230
+       loads. A copy behind a unit's clock gate misses a grid change made
+       while that gate is shut, and the next symbol is not bit-exact.
+     - serious
+     - Seven copies, each with the keep attribute, all on the free-running
+       ``clk_core``.
+     - copy count in the synthesized netlist (seven flops), locked bench on
+       RTL and netlists
+   * - P2
+     - A registered SRAM enable is low in the cycle of the access and
+       blocks that edge, so the write is lost. Behind a gate the SRAM clock
+       pins are off the ``clk_core`` net where the clock stage gives them
+       their lead, and the write hold comes back as buffers.
+     - serious
+     - Each gate is enabled by its macro's own chip enable, and the clock
+       stage gives the gate the lead plus its own delay.
+     - locked bench, ``papr_wrappers_tb``, SRAM class of
+       ``scripts/hold_classes.py``
+   * - P3
+     - Moving the ``clk_cfg`` tree to remove the copies' hold buffers puts
+       its pin 60 to 80 ps early at SS once the chip balances each pin to
+       the block's insertion delay, past the 50 ps pin skew of the
+       integration notes.
+     - serious
+     - The two trees' means stay within about 20 ps, and the copies capture
+       on the falling edge, with their half-cycle paths timed and the
+       flops behind one rising-edge flop at the head of their chain.
+     - insertion match in the clock report, configuration class of
+       ``scripts/hold_classes.py`` (none in runs r09 to r12)
+   * - P4
+     - One delay buffer is about 16 ps at SS, so removing the extra one on
+       the register-file subtree brings 64.9 ps to about 49 ps, and the
+       branch balance rule adds it again.
+     - minor
+     - Target 50 ps. The branch balance takes back a buffer that leaves its
+       branch further off, and puts none on the register file subtree,
+       which run r10 showed late at global route although the balance had
+       judged it early.
+     - ``clk_core`` spread at SS in the clock report
+   * - P5
+     - The second ECO route session alone takes about half of 3,659 s, so
+       removing the failing first session does not reach 20 minutes.
+     - minor
+     - Target one session within 30 minutes, with its start-up and
+       iterations recorded.
+     - ECO route log of the release run
+   * - V1
+     - A gated macro written in one cycle and read in the next, with the
+       enable low between accesses: the write must be held and the read
+       data must stay at the last read.
+     - none found
+     - The gate passes exactly the edges of the cycles with the chip
+       enable high, so the macro sees the same accesses as an ungated one.
+     - ``papr_wrappers_tb`` (ungated macro compared every cycle), locked
+       bench
+   * - V2
+     - The SRAM clock lead behind a gate: the clock stage must place the
+       gate's clock pin earlier by the gate's own delay.
+     - none found
+     - The clock stage hangs each gate on the tree ahead of the flops, with
+       one buffer from the gate to the macro pin, and reports the lead at
+       the macro pin.
+     - SRAM lead in the clock report
+   * - V3
+     - The falling-edge copies feed the sequencer's reserved-tone mask and
+       the projector's spill bounds through the grid multiplexer in half a
+       cycle. At placement in run r09 these paths had +3.1 ps and +16.1 ps.
+     - serious
+     - The spill bounds and both mask halves are registered on the rising
+       edge behind the multiplexer, like the threshold, so only the copy
+       into that register is a half-cycle path.
+     - setup at SS, sign-off ``slack``
+   * - V4
+     - A falling-edge flop at the head of a scan chain has half a cycle
+       from ``scan_in``, whose input delay and route took run r09's
+       functional setup from +18.5 ps to -69.1 ps at stitching.
+     - serious
+     - One rising-edge flop heads each chain, and the chain changes edge
+       only twice. A chain with falling-edge flops shifts in one cycle
+       less than its flop count.
+     - scan shift simulation of every chain, setup at SS
+   * - V5
+     - With ``scan_en`` high every SRAM gate is open and the macros' chip
+       and write enables come from scan flops, so the macros are clocked,
+       and may be written, on every shift cycle.
+     - weakness
+     - None in 1.1. The contents of the macros are undefined after a
+       shift, and a test that needs them must write them in capture. Shift
+       power includes the macros' clock power.
+     - not covered, listed in the integration notes
+   * - V6
+     - A core reset in mid-pass with a macro's gate open.
+     - none found
+     - The SRAM gates are not opened by reset, and every chip enable is
+       low while the sequencer and the streams are in reset, so the gate
+       shuts. The macros hold no state that a reset must reach.
+     - bench runs ``core_reset`` and ``cfg_reset``
+   * - V7
+     - Status reads from ``clk_core`` counters into the ``clk_cfg`` read
+       data register keep a rising-edge capture and the hold uncertainty
+       between the clocks.
+     - none found
+     - Unchanged. Their hold buffers are counted as their own class.
+     - status class of ``scripts/hold_classes.py``
+   * - V8
+     - A falling-edge copy taken at the start-of-symbol must see the same
+       applied set as the next rising edge, whatever the phase of an
+       apply.
+     - none found
+     - The applied set changes only at ``clk_cfg`` edges, which are rising
+       ``clk_core`` edges, so the falling edge between them sees the set of
+       the next rising edge.
+     - ``papr_in_stream_tb`` (copies against a rising-edge copy at every
+       edge), bench run ``apply_set``

@@ -124,6 +124,58 @@ project's own figure (cells and taps over the core less the macros).
      - 8,610
      - 59.8% after global route
 
+   * - r09
+     - 06cb2c1, RTL 06cb2c1
+     - detailed route, stopped when the machine was shut down
+     - 65,726
+     - 178.85 x 111.78
+     - -74.2 at global route
+     - not read
+     - 1,156 hold buffers at global route
+     - 0
+     - not run
+     - not read
+     - not read
+
+   * - r10
+     - a299c65, RTL a299c65
+     - GDS and full sign-off, SIGNOFF FAIL (VSS drop 3.53%)
+     - 66,539
+     - 178.85 x 111.78
+     - +11.4
+     - 0
+     - +6.1 ps at FF
+     - 0
+     - 0
+     - 8,636
+     - 60.0% after global route
+
+   * - r11
+     - bbf22ef, RTL a299c65
+     - GDS and full sign-off, SIGNOFF FAIL (VSS drop 3.50%)
+     - 66,528
+     - 178.85 x 111.78
+     - +41.1
+     - 0
+     - +6.2 ps at FF
+     - 0
+     - 0
+     - not read
+     - 60.0% after global route
+
+   * - r12
+     - 9c45ec3, RTL a299c65
+     - GDS and full sign-off, SIGNOFF FAIL (one clock pin 60.7 ps at TT)
+     - 66,519
+     - 178.85 x 111.78
+     - +35.6
+     - 0
+     - +6.0 ps at FF
+     - 0
+     - 0
+     - 8,633
+     - 60.0% after global route
+
 Releases
 --------
 
@@ -154,13 +206,20 @@ named by its commit as well as by its tag.
      - SIGNOFF PASS (30 checks, lock and run record judged, ``signoff/pending`` empty)
      - as 1.0, and the 13 failing cases of ``tests/views`` on r08's views
 
+Release 1.1 is not tagged. Its candidate run r12 (commit 9c45ec3) gave
+SIGNOFF FAIL on one clock pin 0.7 ps over the slew limit at TT
+(``r12_candidate.rst``), so neither ``make views`` nor ``signoff run
+--release`` was run on it.
+
 Records
 -------
 
 The run records are ``r01_trial.rst``, ``r02_depth16.rst``, ``r03_scan.rst``,
 ``r04_clock.rst``, ``r05_checks.rst``, ``r06_signoff.rst``,
-``r07_baseline.rst``, ``r08_hold.rst`` and the release record
-``r08_release.rst``, with the routed picture
+``r07_baseline.rst``, ``r08_hold.rst``, the release record
+``r08_release.rst``, and the release 1.1 candidates ``r09_candidate.rst``,
+``r10_candidate.rst``, ``r11_candidate.rst`` and ``r12_candidate.rst``
+(pictures by unit ``r12_units_placed.png`` and ``r12_units_routed.png``), with the routed picture
 ``r06_layout.png``, the pictures by unit of r07 and r08
 (``r07_units_placed.png``, ``r07_units_routed.png``,
 ``r08_units_placed.png``, ``r08_units_routed.png``) and r08's chains

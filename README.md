@@ -54,6 +54,34 @@ in the release table of `runs/README.rst`.
 | Signal layers M1 to M7, supply M8 and M9 | as stated | signals on M2 to M7, supply pins on M9 | sign-off routing |
 | Hand-off views | built and checked | see `runs/r08_release.rst` | `make views` |
 
+## Release 1.1 work
+
+The release 1.1 changes (grid-select copies, SRAM clock gates, falling-edge
+configuration copies, the clock stage of commit bbf22ef and rows kept clear
+of the macros) are on main. Their run r12, a `make signoff` at commit
+`9c45ec3` from an empty build folder, gave SIGNOFF FAIL on one item: the
+clock slew at `u_sequencer.grid1_write`'s clock pin is 60.7 ps at TT
+against 60 ps, 1 of 6,231 pins (`signoff/pending`). Release 1.1 is
+therefore not tagged, and the released database stays r08 (1.0.1). The
+figures below are r12's, from `runs/r12_candidate.rst`.
+
+| Figure | 1.0 (r08) | 1.1 target | r12 |
+|---|---|---|---|
+| Setup at SS, func | +9.6 ps | at least +25 ps | +35.6 ps, met |
+| clk_core spread at SS | 64.9 ps | at most 50 ps, means within 20 ps | 58.7 ps, missed (the falling-edge copies arrive late); means 5.4 ps apart |
+| Power on the workload (estimate) | 44.3 mW | at most 36.0 mW | 33.9 mW, met |
+| Hold buffers | 3,753 | at most 1,500 | 1,189, met |
+| configuration copies, input ports | 2,430, 678 | at most 300, 350 | 0 met, 474 missed |
+| Placed cells | 67,726 | fewer | 66,519, met |
+| ECO route | 3,659 s, two sessions | one session, 30 minutes | 2,018 s, two sessions, missed (DRT-1231 on an untouched pin, cause open) |
+
+The input-port class is set by the 5% derates on the whole insertion
+delay, which the budget's reference pin gets no common-path credit for,
+with the 8 ps hold uncertainty, against a pin-register lead that the
+clocks check caps at 30 ps from the mean (`runs/r09_candidate.rst`,
+`runs/r12_candidate.rst`). Runs r09 to r11 failed for causes that later
+commits removed (scan chain heads, static drop on one rail).
+
 ## Status
 
 Run r08 built every stage from a clean checkout to GDS and gave SIGNOFF
