@@ -185,6 +185,61 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# Move clock pins off far leaves
+# A leaf's siblings share its name but for the index, and sit at the same depth of the same tree,
+# so a pin that moves to the nearest sibling keeps nearly the same arrival. A sibling takes it
+# only while it drives fewer pins than the fullest leaf of that tree.
+set dbu [$block getDbUnitsPerMicron]
+set moved 0
+foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $eco_clock_slew_ps} {
+        continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    set name [$net getName]
+    if {[regexp {^clknet_leaf_[0-9]+_(.*)$} $name all tree]} {
+        set pattern clknet_leaf_*_$tree
+    } elseif {[regexp {^clknet_([0-9]+)_[0-9]+__leaf_(.*)$} $name all level tree]} {
+        set pattern clknet_${level}_*__leaf_$tree
+    } else {
+        puts "FLOW ECO clock pin [get_full_name $pin] is on $name, which is no leaf, and stays"
+        continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set siblings {}
+    set fullest 0
+    foreach sibling [get_nets $pattern] {
+        set sibling_net [$block findNet [get_full_name $sibling]]
+        set loads [expr {[llength [$sibling_net getITerms]] - 1}]
+        set fullest [expr {max($fullest, $loads)}]
+        lassign [[$sibling_net getFirstOutput] getAvgXY] found driver_x driver_y
+        set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+        lappend siblings [list $sibling_net $loads $distance]
+    }
+    set old_distance ""
+    set best ""
+    foreach sibling [lsort -real -index 2 $siblings] {
+        lassign $sibling sibling_net loads distance
+        if {$sibling_net eq $net} {
+            set old_distance $distance
+        } elseif {$best eq "" && $loads < $fullest} {
+            set best $sibling
+        }
+    }
+    if {$best eq "" || [lindex $best 2] >= $old_distance} {
+        puts "FLOW ECO clock pin [get_full_name $pin] has no nearer leaf than $name, and stays"
+        continue
+    }
+    lassign $best sibling_net loads distance
+    puts [format "FLOW ECO clock pin %s at %.1f ps moves from %s (%.1f um) to %s (%.1f um)" [get_full_name $pin] \
+        [get_property $pin slew_max] $name $old_distance [$sibling_net getName] $distance]
+    $iterm disconnect
+    $iterm connect $sibling_net
+    incr moved
+}
+puts "FLOW ECO clock pins moved: $moved"
+
 # Repair slew at both corners
 # Earlier stages repaired slew with the SS libraries, whose limits are wider than FF's 320 ps, so
 # a long net can pass there and fail at FF.
