@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Clock tree report at SS and FF
 # Usage: scripts/clock_report.sh DB [SPEF], with the report in $BUILD/reports/clock_report.txt (BUILD defaults to build/papr)
+# CLOCK_CORNERS="SS TT FF" adds the typical corner, whose figures the integration notes give.
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -23,7 +24,14 @@ reports=$BUILD/reports
 logs=$BUILD/logs
 report=$reports/clock_report.txt
 mkdir -p "$reports" "$logs"
-rm -f "$report" "$reports"/clock_report_ss.txt "$reports"/clock_report_ff.txt
+corners=${CLOCK_CORNERS:-SS FF}
+for corner in $corners; do
+  case $corner in
+    SS|TT|FF) ;;
+    *) echo "clock_report: FAIL, corner $corner is not SS, TT or FF"; exit 2 ;;
+  esac
+done
+rm -f "$report" "$reports"/clock_report_ss.txt "$reports"/clock_report_tt.txt "$reports"/clock_report_ff.txt
 
 # Check the inputs
 command -v openroad > /dev/null || { echo "clock_report: FAIL, openroad is not on the path"; exit 1; }
@@ -66,14 +74,15 @@ run_corner() {
   fi
   echo "clock_report: $corner session done in $(( $(date +%s) - start )) s"
 }
-run_corner SS
-run_corner FF
+for corner in $corners; do
+  run_corner "$corner"
+done
 
 # Write the report
 {
-  echo "Clock trees of $db at SS and FF, one session a corner"
+  echo "Clock trees of $db at ${corners// /, }, one session a corner"
   echo
-  for corner in SS FF; do
+  for corner in $corners; do
     sed -n -e "s/^\(PASS\|FAIL\) /$corner  \1 /p" "$reports/clock_report_${corner,,}.txt" 2>/dev/null
   done
   echo
@@ -82,9 +91,9 @@ run_corner FF
   else
     echo "Result: FAIL${reasons:+, ${reasons#; }}"
   fi
-  for corner in ss ff; do
+  for corner in $corners; do
     echo
-    cat "$reports/clock_report_$corner.txt" 2>/dev/null || echo "No $corner report"
+    cat "$reports/clock_report_${corner,,}.txt" 2>/dev/null || echo "No $corner report"
   done
 } > "$report"
 sed -n '1,/^Result/p' "$report"

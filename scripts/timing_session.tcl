@@ -14,8 +14,8 @@ foreach name {PLATFORM_DIR BUILD FLOW_BLOCK THREADS SDC_FUNC CORNER CHECK_DB} {
     }
 }
 set check_corner [string toupper $::env(CORNER)]
-if {$check_corner ni {SS FF}} {
-    check_fail "CORNER=$::env(CORNER) is neither SS nor FF"
+if {$check_corner ni {SS TT FF}} {
+    check_fail "CORNER=$::env(CORNER) is not SS, TT or FF"
 }
 set check_db $::env(CHECK_DB)
 set check_spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
