@@ -12,6 +12,27 @@ if {![file exists $final_db]} {
 puts "Views: step $step from $final_db"
 
 # Read parasitics from the SPEF, or estimate them from the global route
+# Give the register clock pin nearest a clock's mean arrival at one corner
+# The rule is that of at_mean_arrival in the sign-off's SDC procedures, with one corner counted.
+proc views_reference_pin {clock corner} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    if {![dict exists $means $corner]} {
+        flow_fail "$clock has no mean arrival at $corner"
+    }
+    set mean [dict get $means $corner]
+    set ranked {}
+    dict for {pin corners} $pins {
+        set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {[dict exists $rising $name $corner]} {
+            lappend ranked [list [expr {abs([dict get $rising $name $corner] - $mean)}] [sta::get_full_name $pin]]
+        }
+    }
+    if {![llength $ranked]} {
+        flow_fail "$clock reaches no register on a rising edge at $corner"
+    }
+    return [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1]
+}
+
 # The SPEF is read for every corner of the session, because the extraction rules hold one corner.
 proc views_read_parasitics {corners} {
     set spef [expr {[info exists ::env(VIEWS_SPEF)] ? $::env(VIEWS_SPEF) : ""}]
@@ -162,8 +183,11 @@ switch $step {
 
     constraints {
         # Read both corners
-        # The port budgets refer to the register nearest the mean clock arrival, which is chosen
-        # here once for SS and FF together and written into the flat file by name.
+        # The port budgets refer to the register nearest the mean clock arrival. The sign-off
+        # chooses that register in each corner's session, so the maximum budgets of the flat file
+        # name the register that SS chooses and the minimum budgets the one that FF chooses.
+        # With one register for both corners, run r13's out_ready path read 2.2 ps better at SS
+        # than in the sign-off, since two registers at the mean differ in their derated late arrival.
         define_corners ss ff
         suppress_message STA 1212
         suppress_message STA 1140
@@ -185,9 +209,36 @@ switch $step {
         set flat [file join $views_dir ${design}_$mode.sdc]
         write_sdc -no_timestamp $flat.body
         set handle [open $flat.body]
-        set body [read $handle]
+        set written [read $handle]
         close $handle
         file delete $flat.body
+
+        # Point each budget at the register of its corner
+        set body ""
+        set references {}
+        foreach line [split [string trimright $written \n] \n] {
+            if {[string match "*-reference_pin*" $line]} {
+                if {![regexp {\-clock \[get_clocks \{([^\}]+)\}\]} $line all clock]} {
+                    flow_fail "no clock in the budget: $line"
+                }
+                if {[string match "* -max *" $line]} {
+                    set corner ss
+                } elseif {[string match "* -min *" $line]} {
+                    set corner ff
+                } else {
+                    flow_fail "a budget with neither -min nor -max: $line"
+                }
+                if {![dict exists $references $clock $corner]} {
+                    dict set references $clock $corner [views_reference_pin $clock $corner]
+                    puts "FLOW views SDC $mode: $clock budgets at $corner against [dict get $references $clock $corner]"
+                }
+                set pin [dict get $references $clock $corner]
+                if {![regsub {\-reference_pin \[get_pins \{[^\}]+\}\]} $line "-reference_pin \[get_pins {$pin}\]" line]} {
+                    flow_fail "unparsed reference pin: $line"
+                }
+            }
+            append body $line \n
+        }
         if {[regexp -line {^\s*source\s} $body]} {
             flow_fail "the flat constraints still source a file"
         }
