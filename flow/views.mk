@@ -21,7 +21,7 @@ VIEWS_CHECKS = $(foreach mode,$(VIEWS_MODES),$(BUILD)/reports/views_check_$(mode
 views: $(VIEWS_FILES) $(BUILD)/reports/views.ok
 
 # Abstract and netlist
-VIEWS_IN = flow/lib/views.tcl $(FLOW_BLOCK)/route.tcl $(LIB) $(BUILD)/6_final.odb
+VIEWS_IN = flow/lib/views.tcl flow/lib/views_libraries.tcl $(FLOW_BLOCK)/route.tcl $(LIB) $(BUILD)/6_final.odb
 $(STAMPS)/views_abstract: $(VIEWS_IN) FORCE
 	$(call stamp,$(VIEWS_IN),threads=$(THREADS))
 
@@ -84,7 +84,7 @@ $(BUILD)/reports/views_port_timing_%.txt: $(STAMPS)/views_ports_%
 # Each check has its own stamp, so that make -k runs the others past a failing one. The netlist
 # checks compare their slack with the sign-off's report, and fail without it.
 VIEWS_CHECK_IN = $(LIB) $(BUILD)/reports/views_counts.txt $(BUILD)/reports/views_ports.txt
-VIEWS_NETLIST_IN = flow/lib/views_check.tcl $(VIEWS_CHECK_IN) $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v \
+VIEWS_NETLIST_IN = flow/lib/views_check.tcl flow/lib/views_libraries.tcl $(VIEWS_CHECK_IN) $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v \
 	$(VIEWS_SPEF) $(BUILD)/6_final.odb $(wildcard $(VIEWS_SIGNOFF))
 .PRECIOUS: $(STAMPS)/views_check_%
 $(STAMPS)/views_check_%: $(VIEWS_NETLIST_IN) $(VIEWS)/$(DESIGN)_%.sdc FORCE

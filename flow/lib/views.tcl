@@ -1,6 +1,7 @@
 # Hand-off views
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] views_libraries.tcl]
 
 set step $::env(VIEWS_STEP)
 set views_dir [file join $build_dir views]
@@ -194,11 +195,9 @@ switch $step {
         foreach file [lef_files] {
             read_lef $file
         }
-        foreach corner {SS FF} {
-            foreach file [concat [liberty_files $vt_base] [liberty_files $vt_fast] [macro_liberty_files]] {
-                read_liberty -corner [string tolower $corner] $file
-            }
-        }
+        # Free the clock gates as the sign-off does, or shift mode would leave the registers
+        # behind a gate out of the mean.
+        views_read_liberty_freed_gates {ss ff}
         read_db $final_db
         views_read_parasitics {ss ff}
 

@@ -1,6 +1,7 @@
 # Checks of the abstract, netlist, SPEF and constraints
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] views_libraries.tcl]
 
 set mode $::env(VIEWS_MODE)
 set views_dir [file join $build_dir views]
@@ -55,31 +56,8 @@ foreach file [lef_files] {
 }
 
 # Read the clock gates as the sign-off does
-# The kit's ICG cells give their falling CLK to GCLK arc a condition that is always true once
-# scan_en holds the gate open, and that then disables the plain arc as well. In shift mode the
-# worst hold path behind a gate would be lost, so each library is read from a copy without it.
-set gate_condition {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";}
-set mended 0
-foreach corner {SS FF} {
-    set ::corner $corner
-    foreach file [concat [liberty_files $vt_base] [liberty_files $vt_fast] [macro_liberty_files]] {
-        if {[string match *_SEQ_* [file tail $file]]} {
-            set handle [open $file]
-            set text [read $handle]
-            close $handle
-            incr mended [regsub -all $gate_condition $text {\1} text]
-            set file [file join $report_dir views_[file tail $file]]
-            set handle [open $file w]
-            puts -nonewline $handle $text
-            close $handle
-        }
-        read_liberty -corner $corner $file
-    }
-}
-if {$mended == 0} {
-    flow_fail "no clock gate condition found in the SEQ libraries"
-}
-puts "clock gate arcs freed of their condition: $mended"
+# In shift mode the worst hold path behind a gate would be lost with the kit's condition.
+views_read_liberty_freed_gates {SS FF}
 read_verilog [need [file join $views_dir $design.v]]
 link_design $design
 set block [ord::get_db_block]
