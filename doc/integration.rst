@@ -9,8 +9,8 @@ and is tested through eight scan chains on the south edge. These notes list
 what you must provide at chip level for the block's own sign-off to hold.
 
 Every figure below comes from the final database and hand-off views of
-run r08, which is the released database, unless it names another run. The
-table at the end gives the source of each.
+run r13, which is the database of release 1.1, unless it names another
+run. The table at the end gives the source of each.
 
 Pins and budgets
 ----------------
@@ -50,9 +50,10 @@ exact positions.
      - clk_cfg
      - 900 ps in and out of the 2 ns period
    * - clocks and resets
-     - ``clk_core``, ``clk_cfg``, ``rst_core_n``, ``rst_cfg_n``
+     - ``clk_cfg``, ``rst_core_n``, ``clk_core``, ``rst_cfg_n``, in that
+       order from the west
      - north, M5
-     - x 89.328 to 93.384 um
+     - x 89.232 to 89.544 um
      -
      - resets: asynchronous, timed inside to one period of their clock
    * - scan
@@ -113,9 +114,14 @@ insertion delay. The port budgets count from the mean arrival at the
 block's registers. The table gives that mean with the earliest and latest
 register arrival and, for ``clk_core``, the smallest lead of the six SRAM
 clock pins ahead of the mean. The tree serves the SRAM clocks early, which
-covers the macros' hold on their inputs with few hold buffers.
+covers the macros' hold on their inputs with few hold buffers. Each SRAM
+clock passes a clock gate that its own chip enable opens, so a macro is
+clocked only in the cycles in which it is accessed, and the lead is
+measured at the macro pin behind the gate. The configuration copies on
+``clk_core`` capture on the falling edge through one clock inverter, and
+count among the registers of the table.
 
-.. list-table:: Insertion delay from the clock pin, ps (r08)
+.. list-table:: Insertion delay from the clock pin, ps (r13)
    :header-rows: 1
 
    * - Clock
@@ -126,55 +132,57 @@ covers the macros' hold on their inputs with few hold buffers.
      - SRAM clock lead
    * - ``clk_core``
      - SS
-     - 307.5
-     - 280.5
-     - 345.5
-     - 45.6
+     - 321.8
+     - 293.7
+     - 352.3
+     - 49.6
    * - ``clk_core``
      - TT
-     - 225.4
-     - 201.5
-     - 259.0
-     - 32.0
+     - 236.8
+     - 216.0
+     - 264.2
+     - 35.8
    * - ``clk_core``
      - FF
-     - 179.9
-     - 157.2
-     - 211.0
-     - 25.3
+     - 189.3
+     - 172.1
+     - 219.0
+     - 28.3
    * - ``clk_cfg``
      - SS
-     - 325.6
-     - 309.2
-     - 353.7
+     - 327.2
+     - 314.5
+     - 356.4
      -
    * - ``clk_cfg``
      - TT
-     - 242.9
-     - 227.8
-     - 261.7
+     - 244.1
+     - 233.3
+     - 265.6
      -
    * - ``clk_cfg``
      - FF
-     - 196.0
-     - 182.1
-     - 210.1
+     - 197.1
+     - 187.5
+     - 214.1
      -
 
 These arrivals are timed as the sign-off times them, with a
 BUFx2_ASAP7_75t_L driving each clock pin and with the 5% derates, each
 taken midway between its early and late value. The means equal the
-sign-off's own figures at every corner. The ``clk_cfg`` mean lies 18.2 ps
-after the ``clk_core`` mean at SS (17.4 ps at TT and 16.1 ps at FF),
-against the aim of about 20 ps.
+sign-off's own figures at every corner. The ``clk_cfg`` mean lies 5.4 ps
+after the ``clk_core`` mean at SS (7.3 ps at TT and 7.8 ps at FF), within
+the aim of 20 ps. The latest ``clk_core`` registers are the falling-edge
+copies, whose arrival counts from the falling edge at the pin.
 
 The timing models give the earliest and latest clock tree path from each
 clock pin (``min_clock_tree_path`` and ``max_clock_tree_path``). They are
 nominal, with an ideal edge at the pin and no driving cell, so they are
-shorter than the arrivals above. The earliest ``clk_core`` path in each
-model is close to the nominal arrival at the SRAM clock pins.
+shorter than the arrivals above. The ``clk_core`` pin also has
+negative-unate clock tree paths, which reach the falling-edge copies
+through the clock inverter, 325.3 ps at the latest at SS.
 
-.. list-table:: Clock tree paths in the timing models, rising edge, ps (r08)
+.. list-table:: Clock tree paths in the models, rising edge at the register, ps (r13)
    :header-rows: 1
 
    * - Clock
@@ -183,28 +191,28 @@ model is close to the nominal arrival at the SRAM clock pins.
      - ``max_clock_tree_path``
    * - ``clk_core``
      - SS
-     - 211.8
-     - 315.6
+     - 215.2
+     - 322.0
    * - ``clk_core``
      - TT
-     - 161.2
-     - 241.9
+     - 163.7
+     - 241.5
    * - ``clk_core``
      - FF
-     - 132.1
-     - 200.8
+     - 134.2
+     - 196.4
    * - ``clk_cfg``
      - SS
-     - 286.7
-     - 348.2
+     - 290.1
+     - 351.7
    * - ``clk_cfg``
      - TT
-     - 212.7
-     - 257.5
+     - 216.6
+     - 262.1
    * - ``clk_cfg``
      - FF
-     - 171.4
-     - 207.1
+     - 175.6
+     - 211.6
 
 Resets
 ------
@@ -245,63 +253,75 @@ Scan
 
 Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. Hold ``scan_en``
 high for the whole shift and low in functional operation. In shift mode
-both clocks run at 200 MHz, and each chain shifts on the rising edge of its
-own clock. The ASAP7 scan flop has only an inverted output, so some chains
-invert.
+both clocks run at 200 MHz. Each chain shifts on the rising edge of its own
+clock, except that chains 0 to 5 carry a run of falling-edge configuration
+copies behind one rising-edge flop at their head. That run takes a bit in
+the same cycle as the flop ahead of it, so these chains shift in one cycle
+less than they have flops. The ASAP7 scan flop has only an inverted output,
+so some chains invert.
 
-.. list-table:: Chains (r08)
+.. list-table:: Chains (r13)
    :header-rows: 1
 
    * - Chain
      - Clock
      - Flops
+     - Shift cycles
      - Polarity
      - ``scan_in[i]``, x (um)
      - ``scan_out[i]``, x (um)
    * - 0
      - clk_core
-     - 743
+     - 799
+     - 798
      - inverted
      - 35.436
      - 37.452
    * - 1
      - clk_core
-     - 738
+     - 776
+     - 775
      - true
      - 50.604
      - 52.572
    * - 2
      - clk_core
-     - 752
+     - 776
+     - 775
      - true
      - 65.724
      - 67.740
    * - 3
      - clk_core
-     - 729
-     - inverted
+     - 780
+     - 779
+     - true
      - 80.844
      - 82.860
    * - 4
      - clk_core
-     - 735
-     - inverted
+     - 798
+     - 797
+     - true
      - 111.132
      - 113.148
    * - 5
      - clk_core
-     - 734
-     - true
+     - 785
+     - 784
+     - inverted
      - 126.252
      - 128.268
    * - 6
      - clk_core
-     - 738
-     - true
+     - 765
+     - 765
+     - inverted
      - 141.420
      - 143.388
    * - 7
      - clk_cfg
+     - 752
      - 752
      - true
      - 96.012
@@ -309,9 +329,15 @@ invert.
 
 The pin positions are the centres of the pin shapes on the south edge (M5,
 y 0 to 0.084 um). ``scan_en`` is at x 99.996 um. The chains were ordered by
-clock leaf after the clock tree was built, with 729 to 752 flops a chain,
+clock leaf after the clock tree was built, with 752 to 799 flops a chain,
 and the scan shift simulation passed through every chain of the final
-netlist. A full load takes 752 shift cycles, 3.76 us at 200 MHz.
+netlist. A full load takes 798 shift cycles, 3.99 us at 200 MHz.
+
+With ``scan_en`` high every SRAM clock gate is open, and the macros' chip
+and write enables come from scan flops, so the six macros are clocked, and
+can be written, in every shift cycle. Their contents are undefined after a
+shift, so a test that needs them must write them in capture, and shift
+power includes the macros' clock power.
 
 In shift mode the tester may use 1.0 ns of the 5 ns period outside the
 block on every scan pin, counted from the mean arrival of the chain's clock,
@@ -323,10 +349,11 @@ ports in shift with ``papr_shift.sdc``, ``papr.v`` and ``papr.spef``.
 The kit's clock gate cells (ICGx) put a condition on their falling arc
 from CLK to GCLK, which is always true while ``scan_en`` holds the gate open
 and which then disables the plain arc too. Remove that condition from your
-copy of the cell library, as the sign-off does, or the worst hold path in
-shift reads 0.3 ps better than it is (6.25 against 5.99 ps at FF, r08).
+copy of the cell library, as the sign-off does, or the registers behind a
+gate lose their clock in shift and their paths go untimed. The flat
+constraints of ``make views`` were written with the condition removed.
 
-.. list-table:: Worst slack, ps (r08)
+.. list-table:: Worst slack, ps (r13)
    :header-rows: 1
 
    * - Mode
@@ -334,13 +361,13 @@ shift reads 0.3 ps better than it is (6.25 against 5.99 ps at FF, r08).
      - Hold at FF
      - Hold at SS
    * - functional
-     - +9.6
+     - +35.6
      - +6.0
-     - +18.6
+     - +22.2
    * - shift
-     - +914.9
+     - +913.4
      - +6.0
-     - +18.6
+     - +22.2
 
 Power
 -----
@@ -402,13 +429,13 @@ its pins leaves the chip only the rest.
      - Left for the chip grid
      - Run
    * - VDD
-     - 2.05% (14.4 mV)
-     - 0.95% (6.6 mV)
-     - r08
+     - 1.70% (11.9 mV)
+     - 1.30% (9.1 mV)
+     - r13
    * - VSS
-     - 2.65% (18.5 mV)
-     - 0.35% (2.5 mV)
-     - r08
+     - 2.35% (16.4 mV)
+     - 0.65% (4.6 mV)
+     - r13
 
 .. list-table:: Power on the sustained workload, VDD to VSS, TT (0.70 V, 25 C)
    :header-rows: 1
@@ -417,31 +444,62 @@ its pins leaves the chip only the rest.
      - Power (mW)
      - Run
    * - whole block
-     - 44.3 (about 63 mA)
-     - r08
+     - 33.9 (about 48 mA)
+     - r13
    * - six SRAM macros, an estimate
-     - 28.0
-     - r08
+     - 16.7
+     - r13
    * - combinational cells
-     - 8.91
-     - r08
+     - 9.09
+     - r13
    * - registers
-     - 3.98
-     - r08
+     - 4.35
+     - r13
    * - clock trees and gates
-     - 3.37
-     - r08
+     - 3.77
+     - r13
    * - leakage, within the parts above
      - 0.86
-     - r08
+     - r13
 
 The SRAM part is an estimate, and so is the total that rests on it. It is
 the sum of two estimates for each macro: the power of the fakeram Liberty
-views (2.96 mW for each fakeram_256x128 and 2.82 mW for each
-fakeram7_128x64, 17.2 mW in all) and the full-rate figures of the
-requirements (3.0 mW for each fakeram_256x128 and 1.2 mW for each
-fakeram7_128x64, 10.8 mW in all). The IR figures above carry both parts.
-The current is derived from the total at 0.70 V.
+views at the macro's own duty, and the full-rate figure of the
+requirements, which the sign-off adds whatever the duty. The IR figures
+above carry both parts. The current is derived from the total at 0.70 V.
+
+.. list-table:: SRAM power on the sustained workload, mW (r13)
+   :header-rows: 1
+
+   * - Instance
+     - Clocked cycles
+     - Liberty views
+     - Full-rate figure
+     - Total
+   * - ``u_grid0``
+     - 87.8%
+     - 2.62
+     - 3.00
+     - 5.62
+   * - ``u_grid1``
+     - 84.8%
+     - 2.56
+     - 3.00
+     - 5.56
+   * - ``u_input0``, ``u_input1``
+     - 1.50% each
+     - 0.17 each
+     - 1.20 each
+     - 1.37 each
+   * - ``u_corr0``, ``u_corr1``
+     - 2.74% each
+     - 0.20 each
+     - 1.20 each
+     - 1.40 each
+
+A macro is clocked only in the cycles in which its chip enable is high,
+and the clocked cycles above are those cycles over the power window of the
+workload.
 
 SRAM views
 ----------
@@ -463,26 +521,28 @@ block's figures mean.
 Sign-off
 --------
 
-Run r08 ran ``make signoff`` from a clean checkout to GDS, and the sign-off
-command gave SIGNOFF PASS with 28 checks passed. The project's own eight
+Run r13 ran ``make signoff`` from a clean checkout to GDS, and the sign-off
+command gave SIGNOFF PASS with 29 checks passed. The project's own eight
 checks passed as well. ``signoff run --release`` on the same database then
-gave SIGNOFF PASS with 29 checks passed and no pending item.
+gave SIGNOFF PASS with no pending item.
 
-.. list-table:: Sign-off of r08
+.. list-table:: Sign-off of r13
    :header-rows: 1
 
    * - Check
      - Result
    * - setup, every mode, SS with 5% OCV and extracted parasitics
-     - +9.6 ps, TNS 0
+     - +35.6 ps, TNS 0
    * - hold, every mode
-     - +6.0 ps at FF, +18.6 ps at SS
+     - +6.0 ps at FF, +22.2 ps at SS
    * - port registers from their clock's mean
-     - 14.3 ps, limit 30 ps
+     - 27.3 ps, limit 30 ps
+   * - clock pin slew at TT
+     - 33.9 ps, limit 60 ps
    * - slew, capacitance, fanout
      - pass
    * - static IR drop
-     - 2.05% VDD, 2.65% VSS
+     - 1.70% VDD, 2.35% VSS
    * - routing
      - 0 markers
    * - DRC
@@ -494,7 +554,7 @@ What it did not cover:
 
 * DRC ran on 44 windows of 10 um, a fifth of the die, as the command does
   for a die of this size. The other 172 windows were not checked, and the
-  markers that stock ASAP7 blocks also have (22,145 in 16 rules) are
+  markers that stock ASAP7 blocks also have (21,574 in 15 rules) are
   counted but not judged.
 * LVS compared the SRAMs by their pins only.
 * ASAP7 has no antenna rules, so the antenna check had nothing to judge.
@@ -541,7 +601,8 @@ them.
    * - ``papr_func.sdc``, ``papr_shift.sdc``
      - constraints
      - the mode's constraints as read on the final database with SS and
-       FF loaded, flattened so that they source nothing
+       FF loaded and the clock gates freed of their condition, flattened so
+       that they source nothing
 
 Each timing model is written in a session that loads only its own corner,
 with the clocks propagated and no driving cell on the inputs, so every arc
@@ -562,15 +623,17 @@ Note the following when you use them.
   its slope.
 * Each clock-to-output table serves both early and late analysis and holds
   the latest arrival. The earliest arrival at an output is shorter, by up
-  to 26.1 ps at SS, 17.8 ps at TT and 13.2 ps at FF (r08, the "earliest
+  to 29.3 ps at SS, 20.1 ps at TT and 14.8 ps at FF (r13, the "earliest
   output" figures of the model check). Your hold check on paths from the
   block's outputs must allow that much, or time them with the netlist and
   SPEF.
 
 The flat constraints keep the driving cell and loads of the sign-off. Each
-budget refers by ``-reference_pin`` to the register clock pin nearest the
-mean arrival at both SS and FF, where the block's own constraints find the
-mean when they are read.
+budget refers by ``-reference_pin`` to a register clock pin near the mean
+arrival of its clock. The maximum budgets name the register that the
+sign-off chooses at SS and the minimum budgets the one that it chooses at
+FF, so setup at SS and hold at FF count from the same registers as in the
+block's sign-off. At TT both are within 1.5 ps of the mean.
 
 How the views are checked
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -610,7 +673,7 @@ that the check fails on it.
 Figures and their sources
 -------------------------
 
-Every figure comes from run r08 except the drop with point feeds. The
+Every figure comes from run r13 except the drop with point feeds. The
 reports named below are in ``build/papr/reports/`` of its build, and the
 sign-off command's report is ``build/signoff/papr/report.json``.
 
@@ -625,45 +688,50 @@ sign-off command's report is ``build/signoff/papr/report.json``.
      - ``papr.lef``
    * - mean, earliest and latest register arrival, SRAM clock lead
      - Clocks table
-     - ``clock_report_ss.txt`` and ``clock_report_ff.txt`` of
-       ``scripts/clock_report.sh``. TT from the same measurement
-       (``scripts/clock_report.tcl``) on the final database with the TT
-       libraries, which the script does not offer
+     - ``clock_report.txt`` of ``scripts/clock_report.sh`` with
+       ``CLOCK_CORNERS="SS TT FF"`` on the final database and
+       ``6_final.spef``
    * - mean insertion delay at every corner
      - Clocks table
      - sign-off report, ``clock_arrival_*``
    * - match of the two trees
-     - 18.2, 17.4, 16.1 ps at SS, TT, FF
-     - clock reports
+     - 5.4, 7.3, 7.8 ps at SS, TT, FF
+     - clock report
    * - earliest and latest clock tree path
      - Clocks, model table
      - ``papr_SS.lib``, ``papr_TT.lib``, ``papr_FF.lib``
-   * - chain lengths and polarity
-     - 729 to 752 flops
-     - ``scan_chains_tree.rpt`` (clock stage)
+   * - chain lengths, shift cycles and polarity
+     - 752 to 799 flops
+     - ``scan_chains_tree.rpt`` (clock stage) and the scan shift simulation
+       of ``make signoff``
    * - slack by mode
      - Scan table
      - sign-off report, ``setup_slack_*`` and ``hold_slack_*``
-   * - shift hold with the kit's clock gate library as read
-     - 6.25 ps at FF
-     - ``papr.v``, ``papr.spef`` and ``papr_shift.sdc`` timed flat
    * - port registers from their mean
-     - 14.3 ps
-     - sign-off report, ``port_skew_ns``, and clock reports
+     - 27.3 ps
+     - sign-off report, ``port_skew_ns``, and clock report
+   * - clock pin slew
+     - 33.9 ps at TT
+     - sign-off report, ``clocks`` check
    * - static IR drop
-     - 2.05% VDD, 2.65% VSS
+     - 1.70% VDD, 2.35% VSS
      - sign-off report, ``ir`` check
    * - static IR drop with point feeds
      - 3.66% VSS
      - run r06, first sign-off
-   * - power and its parts
-     - Power table
-     - sign-off report, ``power`` check and ``power/instances.tsv``
+   * - power and its parts, SRAM power by instance
+     - Power tables
+     - sign-off report, ``power`` check and ``power/instances.tsv``, read by
+       ``scripts/power_table.py``
+   * - clocked cycles of each SRAM
+     - SRAM power table
+     - the chip enable's static probability in the sign-off's
+       ``activity/activity.tcl``
    * - earliest output against the models
-     - 26.1, 17.8, 13.2 ps at SS, TT, FF
+     - 29.3, 20.1, 14.8 ps at SS, TT, FF
      - ``make views`` model check
    * - DRC windows, stock markers
-     - 44 of 216, 22,145 in 16 rules
+     - 44 of 216, 21,574 in 15 rules
      - sign-off report, ``drc`` check
 
 The next run replaces each of them from the same source.

@@ -176,6 +176,19 @@ project's own figure (cells and taps over the core less the macros).
      - 8,633
      - 60.0% after global route
 
+   * - r13
+     - 64b66f6 (views 214b8d4), RTL a299c65
+     - GDS and full sign-off, SIGNOFF PASS; views checked, ``--release`` PASS
+     - 66,519
+     - 178.85 x 111.78
+     - +35.6
+     - 0
+     - +6.0 ps at FF
+     - 0
+     - 0
+     - 8,633
+     - 60.0% after global route
+
 Releases
 --------
 
@@ -201,15 +214,21 @@ named by its commit as well as by its tag.
      - ``make views``, every check passed
    * - 1.0.1
      - ``v1.0.1``
-     - the commit that adds this row
+     - ``2b477ea``
      - r08 (same database), documents only
      - SIGNOFF PASS (30 checks, lock and run record judged, ``signoff/pending`` empty)
      - as 1.0, and the 13 failing cases of ``tests/views`` on r08's views
 
-Release 1.1 is not tagged. Its candidate run r12 (commit 9c45ec3) gave
-SIGNOFF FAIL on one clock pin 0.7 ps over the slew limit at TT
-(``r12_candidate.rst``), so neither ``make views`` nor ``signoff run
---release`` was run on it.
+   * - 1.1
+     - ``v1.1``
+     - the commit that adds this row
+     - r13
+     - SIGNOFF PASS (30 checks, lock and run record judged, ``signoff/pending`` empty)
+     - ``make views`` at 214b8d4, every check passed, and the 13 failing cases of ``tests/views`` on r13's views
+
+The candidate runs r09 to r12 of release 1.1 were not released. r12 (commit
+9c45ec3) gave SIGNOFF FAIL on one clock pin 0.7 ps over the slew limit at
+TT (``r12_candidate.rst``), which r13 mends in the ECO stage.
 
 Records
 -------
@@ -219,11 +238,12 @@ The run records are ``r01_trial.rst``, ``r02_depth16.rst``, ``r03_scan.rst``,
 ``r07_baseline.rst``, ``r08_hold.rst``, the release record
 ``r08_release.rst``, and the release 1.1 candidates ``r09_candidate.rst``,
 ``r10_candidate.rst``, ``r11_candidate.rst`` and ``r12_candidate.rst``
-(pictures by unit ``r12_units_placed.png`` and ``r12_units_routed.png``), with the routed picture
+(pictures by unit ``r12_units_placed.png`` and ``r12_units_routed.png``,
+which r13 repeats), the release 1.1 record ``r13_release.rst``, with the routed picture
 ``r06_layout.png``, the pictures by unit of r07 and r08
 (``r07_units_placed.png``, ``r07_units_routed.png``,
 ``r08_units_placed.png``, ``r08_units_routed.png``) and r08's chains
 (``r08_scan_chains.rpt``). ``signoff.csv`` holds the figures that
-the sign-off command recorded for r06. The
+the sign-off command recorded for r13. The
 placement picture of r03 is ``r03_place.png`` and its chains are listed in
 ``r03_scan_chains.rpt``.
