@@ -121,6 +121,15 @@ iteration 1 7 min 59 s (11), iteration 2 57 s (12), iteration 3 13 s (0),
 r10, r12 and r13 but not on r11, so it follows the routed database; its
 cause inside the router stays open.
 
+A scratch session on r13's repaired database, with that net's wires taken
+off as in the second session, stopped after iteration 0 and wrote its 147
+markers. Nearly all lie on or beside the rerouted nets. The three nearest
+the failing pin are end-of-line keep-outs of that same net, ``net3864``,
+against ``u_in_stream.config1[145]``, 3.3 um from the pin, so the router
+finds that net hard to route there. Whether it rips the net up in the first
+session for the same reason was not shown, and OpenROAD has no command here
+that checks the routed database's rules before the route.
+
 Views and release
 -----------------
 
@@ -166,3 +175,9 @@ the stock markers in 15 rules, devices in LVS (the kit has no LVS deck, and
 the SRAMs are black boxes), antenna rules (the kit has none), and the SRAM
 power and timing beyond their typical-only views, so every figure that
 rests on them is an estimate.
+
+After the release commit (beaa9f4, tag ``v1.1``) was made, ``signoff run
+--release`` ran again on r13's database in the clone moved to that commit,
+and passed in the same way (30 checks, lock and record judged). CI
+(``.ci/run`` with an empty HOME, in a fresh clone) passed 10 of 10 tests on
+that commit.
