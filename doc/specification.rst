@@ -727,4 +727,5 @@ buffers, 400 scan buffers and 3,700 hold buffers, with repair adding and
 removing a few thousand buffers. Run r08 placed 67,726 cells with 3,753
 hold buffers; run r07, before the scan chains were ordered by clock leaf,
 placed 69,478 with 5,579. No cell was added or removed to meet either
-figure.
+figure. The release 1.1 RTL (commit a299c65) synthesizes to 64,425 cells,
+and run r13 placed 66,519 with 1,189 hold buffers.
