@@ -6,6 +6,9 @@
 views_default_goal := $(.DEFAULT_GOAL)
 
 VIEWS = $(BUILD)/views
+VIEWS_DB ?= $(BUILD)/6_final.odb
+VIEWS_GDS_SOURCE ?= $(BUILD)/6_final.gds
+export VIEWS_DB
 VIEWS_CORNERS = SS TT FF
 VIEWS_MODES = func shift
 VIEWS_SPEF ?= $(VIEWS)/$(DESIGN).spef
@@ -21,7 +24,7 @@ VIEWS_CHECKS = $(foreach mode,$(VIEWS_MODES),$(BUILD)/reports/views_check_$(mode
 views: $(VIEWS_FILES) $(BUILD)/reports/views.ok
 
 # Abstract and netlist
-VIEWS_IN = flow/lib/views.tcl flow/lib/views_libraries.tcl $(FLOW_BLOCK)/route.tcl $(LIB) $(BUILD)/6_final.odb
+VIEWS_IN = flow/lib/views.tcl flow/lib/views_libraries.tcl $(FLOW_BLOCK)/route.tcl $(LIB) $(VIEWS_DB)
 $(STAMPS)/views_abstract: $(VIEWS_IN) FORCE
 	$(call stamp,$(VIEWS_IN),threads=$(THREADS))
 
@@ -42,7 +45,7 @@ $(VIEWS)/$(DESIGN).spef: $(STAMPS)/views_extract
 # Timing models, one session for each corner
 # Each session loads only its own corner's Liberty, because with several corners loaded the
 # model takes the slow corner's clock-to-output into the fast view.
-VIEWS_MODEL_SDC = constraints/$(DESIGN)_views.sdc
+VIEWS_MODEL_SDC ?= constraints/$(DESIGN)_views.sdc
 VIEWS_MODEL_IN = $(VIEWS_IN) $(SDC_ALL) $(VIEWS_MODEL_SDC) $(VIEWS_SPEF)
 .PRECIOUS: $(STAMPS)/views_model_%
 $(STAMPS)/views_model_%: $(VIEWS_MODEL_IN) FORCE
@@ -63,7 +66,7 @@ $(VIEWS)/$(DESIGN)_%.sdc: $(STAMPS)/views_sdc_%
 		VIEWS_SPEF=$(VIEWS_SPEF) $(OPENROAD) flow/lib/views.tcl)
 
 # Layout
-$(VIEWS)/$(DESIGN).gds: $(BUILD)/6_final.gds
+$(VIEWS)/$(DESIGN).gds: $(VIEWS_GDS_SOURCE)
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
@@ -85,7 +88,7 @@ $(BUILD)/reports/views_port_timing_%.txt: $(STAMPS)/views_ports_%
 # checks compare their slack with the sign-off's report, and fail without it.
 VIEWS_CHECK_IN = $(LIB) $(BUILD)/reports/views_counts.txt $(BUILD)/reports/views_ports.txt
 VIEWS_NETLIST_IN = flow/lib/views_check.tcl flow/lib/views_libraries.tcl $(VIEWS_CHECK_IN) $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v \
-	$(VIEWS_SPEF) $(BUILD)/6_final.odb $(wildcard $(VIEWS_SIGNOFF))
+	$(VIEWS_SPEF) $(VIEWS_DB) $(wildcard $(VIEWS_SIGNOFF))
 .PRECIOUS: $(STAMPS)/views_check_%
 $(STAMPS)/views_check_%: $(VIEWS_NETLIST_IN) $(VIEWS)/$(DESIGN)_%.sdc FORCE
 	$(call stamp,$(VIEWS_NETLIST_IN) $(VIEWS)/$(DESIGN)_$*.sdc,mode=$* spef=$(VIEWS_SPEF) signoff=$(VIEWS_SIGNOFF) threads=$(THREADS))

@@ -2,6 +2,7 @@
 # Floorplan and scan checks
 
 import argparse
+import fnmatch
 import os
 import re
 import sys
@@ -351,7 +352,13 @@ def forward(net, pin_name):
     return found, seen
 
 
-def check_scan(block):
+def tie_low_driven(instance):
+    net = instance.findITerm("SE").getNet()
+    drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()] if net else []
+    return len(drivers) == 1 and drivers[0].getInst().getMaster().getName().startswith("TIELO")
+
+
+def check_scan(block, tied_low):
     flops = [instance for instance in block.getInsts() if is_flop(instance.getMaster())]
     plain = sorted({instance.getMaster().getName() for instance in flops if not is_scan_flop(instance.getMaster())})
     report("scan/flops", flops and not plain, f"{len(flops)} flops, all SDFH or SDFL" if not plain
@@ -363,9 +370,15 @@ def check_scan(block):
     reached, _ = forward(port.getNet(), "SE")
     upright = {iterm.getInst().getName() for iterm, inverted in reached if not inverted}
     enables = [instance for instance in block.getInsts() if instance.findITerm("SE") is not None]
+    tied = [instance for instance in enables if any(fnmatch.fnmatchcase(instance.getName(), pattern) for pattern in tied_low)]
+    enables = [instance for instance in enables if instance not in tied]
     missing = [instance.getName() for instance in enables if instance.getName() not in upright]
     report("scan/enable", enables and not missing, f"scan_en reaches all {len(enables)} SE pins through buffers"
            if not missing else f"{len(missing)} of {len(enables)} SE pins are not driven by scan_en, such as {', '.join(missing[:3])}")
+    if tied_low:
+        loose = [instance.getName() for instance in tied if not tie_low_driven(instance)]
+        report("scan/tied_low", tied and not loose, f"{len(tied)} SE pins of {', '.join(tied_low)} are tied low"
+               if tied and not loose else f"{len(loose)} of {len(tied)} SE pins of {', '.join(tied_low)} are not tied low, such as {', '.join(loose[:3])}")
     check_chains(block, flops)
 
 
@@ -461,6 +474,8 @@ def main():
     parser.add_argument("--floorplan", help="database after the floorplan stage, for the utilization figure")
     parser.add_argument("--placed", help="placed database, for every other check")
     parser.add_argument("--settings", default="flow/papr/setup.tcl", help="flow settings (Tcl)")
+    parser.add_argument("--tied-low", action="append", default=[], metavar="PATTERN",
+                        help="instances whose SE pin must be tied low instead of reached by scan_en")
     arguments = parser.parse_args()
     primary = arguments.placed or arguments.floorplan
     if primary is None:
@@ -482,7 +497,7 @@ def main():
     check_keepouts(block, macros, halo)
     check_pins(block, database)
     check_supply(block, database)
-    check_scan(block)
+    check_scan(block, arguments.tied_low)
 
     if failures:
         print(f"FLOORPLAN CHECK FAILED: {len(failures)} of the checks above", flush=True)

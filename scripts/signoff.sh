@@ -54,6 +54,32 @@ step clocks bash scripts/clock_report.sh "$build/6_final.odb" "$build/6_final.sp
 step regfile_ports bash scripts/regfile_ports.sh "$build/6_final.odb" "$build/6_final.spef"
 step latency bash tests/latency/run.sh
 
-grep -h -E "^SIGNOFF " "$logs/command.log" | tee -a "$summary"
+# ECO holding the SRAMs still in scan shift, on its own database and patched copy
+# The checks of the ECO write under its own folder, so that the 1.1 reports stay beside them.
+eco=$build/7_sram_shift
+eco_build=$build/sram_shift
+eco_src=$eco_build/src
+eco_verdict() {
+  signoff run signoff/papr_sram_shift.toml --out build/signoff/papr-sram_shift "$@"
+  grep -q -E "^SIGNOFF (PASS|OPEN)" "$logs/eco_command.log"
+}
+for file in "$eco.odb" "$eco.spef" "$eco.gds" "$eco_src/design.json" "$eco_build/1_synth.v"; do
+  [ -f "$file" ] || { echo "signoff: $file is missing, build it with make eco-sram_shift"; exit 1; }
+done
+mkdir -p "$eco_build/reports"
+step eco_command eco_verdict "$@"
+step eco_scan_shift env SCAN_WORK="$PWD/$eco_build/scan_sim" \
+  bash "$eco_src/tests/scan/run.sh" "$PWD/$eco.odb" "$PWD/$reports/scan_chains_tree.rpt"
+step eco_reset env RESET_WORK="$eco_build/reset_sim" bash tests/reset/run.sh "$eco.odb"
+step eco_floorplan python3 scripts/check_floorplan.py --floorplan "$build/2_1_floorplan.odb" --placed "$eco.odb" \
+  --tied-low '*.u_clock_gate.u_cell'
+step eco_vt_mix python3 scripts/vt_mix.py "$eco.odb"
+step eco_clocks env BUILD="$eco_build" SDC_FUNC="$eco_src/constraints/papr_func.sdc" \
+  bash scripts/clock_report.sh "$eco.odb" "$eco.spef"
+step eco_regfile_ports env BUILD="$eco_build" SDC_FUNC="$eco_src/constraints/papr_func.sdc" \
+  bash scripts/regfile_ports.sh "$eco.odb" "$eco.spef"
+step eco_latency bash "$eco_src/tests/latency/run.sh"
+
+grep -h -E "^SIGNOFF " "$logs/command.log" "$logs/eco_command.log" | tee -a "$summary"
 echo "signoff: $passed passed, $failed failed" | tee -a "$summary"
 [ "$failed" -eq 0 ]

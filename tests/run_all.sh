@@ -63,6 +63,10 @@ step unit_interface bash tests/unit/interface/run_tests.sh
 step signoff_function verdict build/ci/signoff_function \
   signoff run signoff/papr.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
+# Bench and mutants of the ECO on its patched copy
+step eco_function verdict build/ci/eco_function \
+  bash -c "make eco-sram_shift-src && signoff run signoff/papr_sram_shift.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-eco-function"
+
 # Pass latencies and register file depths
 step latency bash tests/latency/run.sh
 
@@ -72,8 +76,8 @@ wait "$flow_group"
 passed=$(grep -c " passed$" build/ci/results || true)
 failed=$(grep -c " FAILED$" build/ci/results || true)
 failures=($(sed -n 's/ FAILED$//p' build/ci/results))
-if [ $((passed + failed)) -ne 10 ]; then
-  echo "tests: $((passed + failed)) results for 10 steps"
+if [ $((passed + failed)) -ne 11 ]; then
+  echo "tests: $((passed + failed)) results for 11 steps"
   failed=$((failed + 1))
 fi
 echo

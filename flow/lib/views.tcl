@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] views_libraries.tcl]
 set step $::env(VIEWS_STEP)
 set views_dir [file join $build_dir views]
 file mkdir $views_dir
-set final_db [file join $build_dir 6_final.odb]
+set final_db [expr {[info exists ::env(VIEWS_DB)] ? $::env(VIEWS_DB) : [file join $build_dir 6_final.odb]}]
 if {![file exists $final_db]} {
     flow_fail "no $final_db"
 }
@@ -147,7 +147,7 @@ switch $step {
             }
         }
         if {$routed == 0} {
-            flow_fail "6_final.odb holds no detailed routes"
+            flow_fail "[file tail $final_db] holds no detailed routes"
         }
         puts "Views: $routed routed nets"
 

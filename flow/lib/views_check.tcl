@@ -381,13 +381,15 @@ if {$spef ne "" && [file exists $report]} {
     close $handle
 
     # Refuse a report on another database
-    set odb_hash [lindex [exec sha256sum [file join $build_dir 6_final.odb]] 0]
+    set final_db [expr {[info exists ::env(VIEWS_DB)] ? $::env(VIEWS_DB) : [file join $build_dir 6_final.odb]}]
+    set final_name [file tail $final_db]
+    set odb_hash [lindex [exec sha256sum $final_db] 0]
     if {![regexp {"inputs":\s*\{([^\}]*)\}} $text -> inputs]} {
         fail "[file tail $report] lists no inputs"
-    } elseif {![regexp {"[^"]*6_final\.odb":\s*"([0-9a-f]{64})"} $inputs -> judged]} {
-        fail "[file tail $report] did not judge a 6_final.odb"
+    } elseif {![regexp "\"\[^\"\]*[string map {. \\.} $final_name]\":\\s*\"(\[0-9a-f\]{64})\"" $inputs -> judged]} {
+        fail "[file tail $report] did not judge a $final_name"
     } elseif {$judged ne $odb_hash} {
-        fail "[file tail $report] judged another 6_final.odb than the one the views come from"
+        fail "[file tail $report] judged another $final_name than the one the views come from"
     }
 
     # Read the figures

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join $::env(FLOW_BLOCK) route.tcl]
 
 set corner $::env(VIEWS_CORNER)
-set final_db [file join $build_dir 6_final.odb]
+set final_db [expr {[info exists ::env(VIEWS_DB)] ? $::env(VIEWS_DB) : [file join $build_dir 6_final.odb]}]
 if {![file exists $final_db]} {
     flow_fail "no $final_db"
 }
