@@ -312,11 +312,14 @@ poisoned macro models (rows V1 to V8).
      - With ``scan_en`` high every SRAM gate is open and the macros' chip
        and write enables come from scan flops, so the macros are clocked,
        and may be written, on every shift cycle.
-     - weakness
-     - None in 1.1. The contents of the macros are undefined after a
-       shift, and a test that needs them must write them in capture. Shift
-       power includes the macros' clock power.
-     - not covered, listed in the integration notes
+     - weakness, fixed by ECO ``sram_shift``
+     - None in 1.1. In ECO ``sram_shift`` each wrapper ANDs its chip enable
+       with the inverse of ``scan_en`` for both the macro and its clock
+       gate, and the gate's SE pin is tied low, so the gates stay shut
+       while the chains shift.
+     - the ECO's scan shift simulation, which checks at every edge that no
+       macro is clocked or accessed while ``scan_en`` is high, and that the
+       contents of every macro are unchanged across a shift
    * - V6
      - A core reset in mid-pass with a macro's gate open.
      - none found
@@ -341,3 +344,130 @@ poisoned macro models (rows V1 to V8).
        the next rising edge.
      - ``papr_in_stream_tb`` (copies against a rising-edge copy at every
        edge), bench run ``apply_set``
+
+ECO sram_shift
+--------------
+
+ECO ``sram_shift`` holds the macros still in scan shift (row V5) on the
+routed 1.1 database. Its netlist edit adds an AND2x2 at the old driver of
+each wrapper's enable, a TIELOx1 at each SRAM gate's SE pin, a BUFx6f at
+the ``scan_en`` port that drives the whole tree, and a branch of its own to
+the wrappers (an INVx4 and one BUFx6f each for the west and east
+wrappers). The gates are held shut in shift rather than forced open,
+because a macro holds no scan flop, so an open gate would only add the
+macros' clock power to the shift power. The mode constraints set the scan
+case on the SE pins of the scan flops and unit gates instead of the port,
+and give ``scan_en`` 400 ps in func and 1,000 ps in shift. The cases below
+were worked through the patched wrappers with a scratch simulation of
+``papr_sram_spectrum`` and the ICG and macro models, and through STA of the
+ECO's final database of run r14 and of r13's ``6_final.odb`` with their
+SPEF, one corner a session. FF was timed with the SS extraction, because
+the sign-off's FF parasitics are the same file as its SS ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A write to ``u_input0`` is set up for edge k while ``scan_en``
+       rises in cycle k-1, once with the clock high and once with it low.
+       The same write is repeated with ``scan_en`` rising 0.1 ns after
+       edge k.
+     - none found
+     - With ``scan_en`` rising before edge k the write is dropped and
+       ``read_data`` keeps the last read, which is intended, since the
+       flops shift at edge k. The write at edge k completes. The gate's
+       latch is open only while CLK is low and GCLK is CLK AND latch, so a
+       change of ENA in either half reaches the macro only as a whole
+       pulse from the next rising edge. A partial pulse needs ENA inside
+       the setup or hold window of the gate, which rows E3 and E4 bound.
+     - scratch simulation (no narrow pulse at the macro clock), the ECO's
+       scan shift simulation
+   * - E2
+     - ``scan_en`` falls before a single capture edge, the loaded state
+       reads a word at that edge and writes another at the next.
+     - weakness
+     - None. The macro is accessed at the capture edge whenever the loaded
+       state enables it, and a write there changes its contents. The read
+       word reaches ``read_data`` after the capture edge, and the next
+       edge already shifts, so with one capture edge no read is observed.
+       ``read_data`` holds that word through the next shift, so the next
+       capture sees the last read of the previous pattern. A test may
+       assume that contents and ``read_data`` are unchanged across a
+       shift, and needs two capture edges to observe a read.
+     - scratch simulation. The ECO's scan shift simulation has one
+       capture cycle and judges the macros over the shifts only.
+   * - E3
+     - ``scan_en`` falls 400 ps after the reference register clock at SS
+       and must reach each gate's ENA ahead of the gate's clock, which
+       arrives about 156 ps ahead of that register at ``u_grid1``, more
+       than the 50 ps lead of the macro pins.
+     - none found
+     - The branch from the port buffer through the inverter, the east
+       buffer and the AND leaves +102.9 ps at ``u_grid1`` ENA after 30 ps
+       uncertainty and the gate's setup. The worst chip enable has
+       +161.7 ps (``u_grid0``). Through the AND the functional enables
+       keep at least +386.2 ps at ENA (``u_corr0``, 1.1: +388.2 ps). The
+       block's worst setup at SS is +37.5 ps (1.1: +35.6 ps).
+     - sign-off ``slack`` of the ECO's configuration, STA of r14's
+       database at SS
+   * - E4
+     - ``scan_en`` rises at 0 ps input delay just after an edge at which a
+       macro is accessed, and the functional enables reach ``ce_in`` and
+       ENA one gate later, at FF.
+     - none found
+     - From ``scan_en`` the worst hold is +71.1 ps at ``ce_in``
+       (``u_corr1``) and +172.8 ps at ENA (``u_grid0``). The functional
+       enables have +21.5 ps at ``ce_in`` (``u_grid0``, 1.1: +11.6 ps) and
+       +108.8 ps at ENA (1.1: +97.8 ps), the AND adding delay.
+     - sign-off ``slack`` of the ECO's configuration, STA of r14's
+       database at FF
+   * - E5
+     - The port buffer takes the port net's loads, the six SRAM gate SE
+       pins leave the ``scan_en`` tree, and the case analysis moves from
+       the port to the SE pins, which must leave none of the 6,300 SE pins
+       free and set no value on a tied one.
+     - none found
+     - The port net drives the port buffer alone (1.6 fF). The buffer's
+       net carries 24.1 fF with 55 ps slew at SS, the inverter's output
+       92 ps, and no pin violates a slew or capacitance limit. In func
+       every SE pin is 0. In shift 6,294 are 1 and the six tied pins are
+       0, with no case set on them. Shift setup is unchanged (+913.4 ps at
+       SS), and so are the unconstrained endpoints (2 in func, 7,179 in
+       shift). With the kit's gate library the 1.1 shift session lost the
+       macro clocks behind gates with SE at 1, and the ECO's session times
+       them, the worst being ``u_grid0`` ``wd_in[70]`` at +6.0 ps at FF,
+       as in func. Note that the ECO's equivalence check holds ``scan_en``
+       at 0, so only the scan shift simulation checks the polarity of the
+       edit.
+     - sign-off ``electrical`` of the ECO's configuration, STA of r14's
+       database in both modes, the ECO's scan shift simulation
+   * - E6
+     - At 1 GHz ``scan_en`` falls 400 ps after edge k-1. The new branch
+       delivers it 219 to 245 ps after the port, so the macros are
+       accessed at edge k, but the port buffer and the existing tree of 38
+       buffers deliver it to the SE pin of ``u_cfg.applied_set[284]``
+       2,349 ps after the port, and the scan flops shift at two more edges.
+     - weakness
+     - None for a capture at the shift rate, which both trees meet. The
+       functional budget of 400 ps keeps the gating timed and gives no
+       at-speed entry to capture. The tester must hold ``scan_en`` for at
+       least 2.4 ns before and after a capture edge.
+     - not covered. STA of r14's database at SS with the case
+       removed from the SE pins.
+   * - E7
+     - The integration notes said that every SRAM gate is open in shift
+       and that the contents are undefined afterwards, and the interface
+       description gave ``scan_en`` a budget in shift only, while the
+       ECO's functional constraints and sign-off configuration give it
+       400 ps.
+     - weakness
+     - Both documents now give the held macros, the kept contents and read
+       data of row E2, the 400 ps functional budget and the settling time
+       of row E6.
+     - none, a document fault

@@ -8,9 +8,14 @@ the IFFT on the east edge, is configured over AXI4-Lite on the north edge,
 and is tested through eight scan chains on the south edge. These notes list
 what you must provide at chip level for the block's own sign-off to hold.
 
-Every figure below comes from the final database and hand-off views of
-run r13, which is the database of release 1.1, unless it names another
-run. The table at the end gives the source of each.
+Release 1.2 carries the database of ECO ``sram_shift`` (run r14), which
+holds the SRAMs still in scan shift. The ECO keeps the pins, the outline,
+the placement, the clock tree and the supply layers of release 1.1 (run
+r13), and the sign-off's frozen check holds it to that. So every figure
+below that comes from the final database and hand-off views of r13 holds
+for 1.2 too, and the figures that the ECO changes (slack, the scan
+behaviour, the sign-off and the views) name run r14. The table at the end
+gives the source of each.
 
 Pins and budgets
 ----------------
@@ -333,17 +338,22 @@ clock leaf after the clock tree was built, with 752 to 799 flops a chain,
 and the scan shift simulation passed through every chain of the final
 netlist. A full load takes 798 shift cycles, 3.99 us at 200 MHz.
 
-With ``scan_en`` high every SRAM clock gate is open, and the macros' chip
-and write enables come from scan flops, so the six macros are clocked, and
-can be written, in every shift cycle. Their contents are undefined after a
-shift, so a test that needs them must write them in capture, and shift
-power includes the macros' clock power.
+From release 1.2 the six macros are held still while ``scan_en`` is high:
+no macro is accessed or clocked in a shift cycle, so their contents survive
+a scan load and unload, and shift power has no macro clock power. The
+interface description gives what happens at each change of ``scan_en`` and
+what your test program can rely on. Keep ``scan_en`` steady for a whole
+shift period around each capture edge, because the tree that drives the
+scan flops' SE pins takes up to 2.4 ns at SS. In release 1.1 every SRAM gate
+was forced open in shift and the macros' contents were undefined after a
+shift.
 
 In shift mode the tester may use 1.0 ns of the 5 ns period outside the
 block on every scan pin, counted from the mean arrival of the chain's clock,
 and on every functional port as well. In functional mode the chain ends
 keep a budget of 400 ps, because a scan flop checks its scan input whatever
-``scan_en`` holds. Shift mode has no timing model, so you time the scan
+``scan_en`` holds, and from release 1.2 ``scan_en`` has the same budget,
+because it reaches the SRAM wrappers' chip enables and clock gates. Shift mode has no timing model, so you time the scan
 ports in shift with ``papr_shift.sdc``, ``papr.v`` and ``papr.spef``.
 
 The kit's clock gate cells (ICGx) put a condition on their falling arc
@@ -353,7 +363,7 @@ copy of the cell library, as the sign-off does, or the registers behind a
 gate lose their clock in shift and their paths go untimed. The flat
 constraints of ``make views`` were written with the condition removed.
 
-.. list-table:: Worst slack, ps (r13)
+.. list-table:: Worst slack, ps (r14, release 1.2)
    :header-rows: 1
 
    * - Mode
@@ -361,13 +371,17 @@ constraints of ``make views`` were written with the condition removed.
      - Hold at FF
      - Hold at SS
    * - functional
-     - +35.6
+     - +37.5
      - +6.0
-     - +22.2
+     - +22.3
    * - shift
      - +913.4
      - +6.0
-     - +22.2
+     - +22.3
+
+In release 1.1 (r13) functional setup was +35.6 ps and hold at SS +22.2 ps.
+The paths from ``scan_en`` through the SRAM gating have +102.9 ps of setup
+at SS and +71.1 ps of hold at FF.
 
 Power
 -----
@@ -521,6 +535,13 @@ block's figures mean.
 Sign-off
 --------
 
+Run r14 signed off the ECO under ``signoff/papr_sram_shift.toml`` with
+SIGNOFF PASS (29 checks), and the ECO's own scan shift simulation, reset
+simulation, floorplan, Vt mix, clock, register file port and latency
+checks passed on its database. The ECO added 16 cells on fill and moved
+none, and routed its 29 nets and six held nets beside them, with every
+other wire as in r13. Its routing, DRC and LVS checks passed as r13's did.
+
 Run r13 ran ``make signoff`` from a clean checkout to GDS, and the sign-off
 command gave SIGNOFF PASS with 29 checks passed. The project's own eight
 checks passed as well. ``signoff run --release`` on the same database then
@@ -569,7 +590,10 @@ Hand-off views
 
 ``make views`` writes the views of the routed block from
 ``build/papr/6_final.odb`` into ``build/papr/views/`` and checks each of
-them.
+them. For release 1.2, ``make views-sram_shift`` writes and checks the same
+views from the ECO's database ``build/papr/7_sram_shift.odb`` into
+``build/papr/sram_shift/views/``, with the ECO's constraints, whose
+``scan_en`` has a functional budget of 400 ps.
 
 .. list-table::
    :header-rows: 1

@@ -94,7 +94,8 @@ Ports
      - in
      - 1
      - both
-     - scan shift enable, also the test enable of every clock gate
+     - scan shift enable, also the test enable of every unit clock gate,
+       and from release 1.2 it holds the SRAM macros still
    * - ``scan_in``, ``scan_out``
      - in, out
      - 8, 8
@@ -307,4 +308,47 @@ has eight chains from ``scan_in[i]`` to ``scan_out[i]``, chains 0 to 6 on
 ``clk_core`` and chain 7 on ``clk_cfg``. The ASAP7 scan flop has only an
 inverted output, so a chain may invert, and the chain description in
 ``runs/`` gives the length and polarity of each. In functional mode hold
-``scan_en`` low. Its input budget in shift is 1.0 ns in and out.
+``scan_en`` low. Its input budget is 1.0 ns in shift and 0.4 ns in
+functional mode, where from release 1.2 it reaches the SRAM wrappers.
+
+SRAM macros in shift
+~~~~~~~~~~~~~~~~~~~~
+
+From release 1.2 the six SRAM macros are held still while ``scan_en`` is
+high. No macro is accessed and no clock edge reaches a macro in any shift
+cycle, so a scan load or unload of any length leaves every macro's contents
+as they were, and each macro's read data holds the last word that it read.
+The table gives what happens at each change of ``scan_en``, where a cycle is
+named by the rising clock edge that ends it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Macros
+   * - ``scan_en`` rises before an edge at which the loaded state would
+       access a macro
+     - The access is not made. A write is lost and a read leaves the read
+       data as it was.
+   * - ``scan_en`` high
+     - No access and no clock edge at any macro.
+   * - ``scan_en`` falls before a capture edge
+     - The capture edge accesses each macro whose chip enable the loaded
+       state raises, and a write then changes its word. The word read at
+       that edge is at the macro's output after the edge, so a register
+       captures it only at a second capture edge.
+   * - ``scan_en`` rises again for the unload
+     - As at the first rise. The contents after the unload are those left
+       by the capture edges.
+
+A test program can therefore write a macro in functional mode, load and
+unload the chains, and read the same words back afterwards, and it can
+read a macro's word into the chains with two capture edges. Release 1.1
+clocked every macro in every shift cycle from shifting logic, so there a
+macro's contents were undefined after a shift.
+
+Hold ``scan_en`` steady for the whole shift period around each capture
+edge. The new branch that gates the SRAMs meets the 0.4 ns budget at 1 GHz,
+but the tree that drives the scan flops' SE pins takes up to 2.4 ns at SS
+from the port, so capture edges must come at the shift rate (200 MHz), not at
+speed.

@@ -223,6 +223,75 @@ SRAMs' clock power. The grid macros alternate between passes. The load writes
 so the inverse transform ends in ``u_grid0``, the clip writes ``u_grid1``,
 the forward transform ends in ``u_grid1`` and the projection reads it.
 
+From release 1.2 each wrapper holds its macro still while ``scan_en`` is
+high. The macro's chip enable and its gate's enable are both ``enable &
+~scan_en``, and the gate's own test enable is tied low, so in a shift cycle
+the macro is neither accessed nor clocked and keeps its contents. The gate
+is held shut, not forced open, because a macro holds no scan flop: an open
+gate would only add the macros' clock power to the shift power. Capture
+cycles (``scan_en`` low) and functional operation are as in 1.1. In release
+1.1 every SRAM gate was forced open in shift and the chip enables followed
+shifting flops, so the macros could be written in any shift cycle.
+
+SRAM accesses per symbol
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+An access is a rising edge at a macro's ``clk`` pin with ``ce_in`` high. A
+symbol run with ITERATIONS = N accesses the macros as the table gives,
+whatever its data, the other settings and the stalls of either stream. A
+symbol builds its correction in the macro with the index of its input grid
+(``u_corr0`` with ``u_input0``), and consecutive symbols alternate between
+the two pairs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Role
+     - Reads
+     - Writes
+     - Accesses at N = 4
+   * - ``u_input0`` or ``u_input1``
+     - arriving
+     - 0
+     - 128
+     - 128
+   * - the same macro
+     - in process
+     - 128 (N + 1)
+     - 0
+     - 640
+   * - ``u_grid0``
+     - time grid
+     - 2,816 N
+     - 2,816 N
+     - 22,528
+   * - ``u_grid1``
+     - time grid
+     - 2,624 N
+     - 2,816 N
+     - 21,760
+   * - ``u_corr0`` or ``u_corr1``
+     - being built
+     - 256 (N - 1), or 0 at N = 0
+     - 128 N, or 128 at N = 0
+     - 1,280
+   * - the same macro
+     - streaming out
+     - 128
+     - 0
+     - 128
+
+In each iteration the load writes 256 words of ``u_grid0``, and each of the
+21 passes that follow (ten inverse, the clip and ten forward) reads 256
+words of one grid macro and writes 256 to the other. ``u_grid0`` is read by
+11 of them and written by the load and 10, ``u_grid1`` is written by 11 and
+read by 10, and the projection reads 64 words of ``u_grid1``. The input grid
+is read by every load and by the last projection. The correction macro is
+written by every projection and read by every load and projection after the
+first, and with N = 0 the grid macros are not accessed at all. A partial
+symbol adds one write of the arriving grid for each of its beats.
+
 Register file
 -------------
 
@@ -573,7 +642,9 @@ change made while that gate is shut.
 
 Every unit that idles in some pass (each lane, the twiddle table, the
 clipper and the projector) and every register file entry has an ICG cell
-behind ``papr_clock_gate``, with ``scan_en`` as its test enable. Full scan
+behind ``papr_clock_gate``, with ``scan_en`` as its test enable, which
+forces the gate open in shift. The SRAM gates are the exception (see
+Memories). Full scan
 replaces every flop by a scan flop. The scan ports are in the RTL, and the
 scan outputs are tied low until the chains are stitched.
 
@@ -728,4 +799,6 @@ removing a few thousand buffers. Run r08 placed 67,726 cells with 3,753
 hold buffers; run r07, before the scan chains were ordered by clock leaf,
 placed 69,478 with 5,579. No cell was added or removed to meet either
 figure. The release 1.1 RTL (commit a299c65) synthesizes to 64,425 cells,
-and run r13 placed 66,519 with 1,189 hold buffers.
+and run r13 placed 66,519 with 1,189 hold buffers. The ECO of release
+1.2 adds 16 cells to r13's layout (66,535 in run r14), and its patched RTL
+synthesizes to 64,267 cells, for the equivalence checks only.

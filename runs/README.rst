@@ -188,6 +188,18 @@ project's own figure (cells and taps over the core less the macros).
      - 0
      - 8,633
      - 60.0% after global route
+   * - r14
+     - 8aa71c8, ECO ``sram_shift`` on r13's database, patched RTL
+     - ECO to GDS and its sign-off, SIGNOFF PASS
+     - 66,535
+     - 178.85 x 111.78
+     - +37.5
+     - 0
+     - +6.0 ps at FF
+     - 0
+     - 0
+     - 8,635
+     - 60.0% after global route, as r13
 
 Releases
 --------
@@ -239,11 +251,13 @@ The run records are ``r01_trial.rst``, ``r02_depth16.rst``, ``r03_scan.rst``,
 ``r08_release.rst``, and the release 1.1 candidates ``r09_candidate.rst``,
 ``r10_candidate.rst``, ``r11_candidate.rst`` and ``r12_candidate.rst``
 (pictures by unit ``r12_units_placed.png`` and ``r12_units_routed.png``,
-which r13 repeats), the release 1.1 record ``r13_release.rst``, with the routed picture
+which r13 repeats), the release 1.1 record ``r13_release.rst``, the
+record of ECO ``sram_shift`` for release 1.2 ``r14_sram_shift.rst``, with the routed picture
 ``r06_layout.png``, the pictures by unit of r07 and r08
 (``r07_units_placed.png``, ``r07_units_routed.png``,
 ``r08_units_placed.png``, ``r08_units_routed.png``) and r08's chains
 (``r08_scan_chains.rpt``). ``signoff.csv`` holds the figures that
-the sign-off command recorded for r13. The
+the sign-off command recorded for r13 (``papr``) and for r14
+(``papr-sram_shift``). The
 placement picture of r03 is ``r03_place.png`` and its chains are listed in
 ``r03_scan_chains.rpt``.

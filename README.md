@@ -18,12 +18,13 @@ west of it and the clipper east.
 
 ## Targets
 
-Figures come from run r13, a `make signoff` at commit `64b66f6` from an
-empty build folder in a clone beside the project, with the hand-off views
-built at commit `214b8d4` (only the flat SDC files change between the two),
-unless the row names another run. Release 1.1 (tag `v1.1`) carries this
-database. A checkout made for review carries no tags, so each release is
-named by its commit as well, in the release table of `runs/README.rst`.
+Figures come from run r14, the sign-off of ECO `sram_shift` (release 1.2)
+on the database of run r13 at commit `8aa71c8`, unless the row names
+another run. r13 is the `make signoff` of release 1.1 at commit `64b66f6`
+from an empty build folder in a clone beside the project, and the ECO
+changes only the rows marked 1.2. A checkout made for review carries no
+tags, so each release is named by its commit as well, in the release table
+of `runs/README.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -31,8 +32,8 @@ named by its commit as well, in the release table of `runs/README.rst`.
 | Cycles a symbol, ITERATIONS = 4 | 26,000 | 25,545 | bench `workload` |
 | Throughput at REGFILE_DEPTH 16, 32, 48 | equal | 25,545 at each | `tests/latency/run.sh` |
 | Butterfly, clip, projection pass latency | 12, 18, 18 | 11 (12 from word A to B'), 14, 15 | `tests/latency/run.sh` |
-| clk_core and clk_cfg setup at SS, every mode | 0 | +35.6 ps, TNS 0 | sign-off slack |
-| Hold at FF and SS, every mode | 0 | +6.0 ps at FF, +22.2 ps at SS | sign-off slack |
+| clk_core and clk_cfg setup at SS, every mode | 0 | +37.5 ps, TNS 0 (1.2; 1.1: +35.6 ps) | sign-off slack |
+| Hold at FF and SS, every mode | 0 | +6.0 ps at FF, +22.3 ps at SS | sign-off slack |
 | Register file ports, setup SS and hold FF | 0 | worst hold +6.1 ps at FF; setup +135.5 ps or more | `scripts/regfile_ports.sh` |
 | Insertion match of the two trees | about 20 ps | 5.4 ps at SS | `scripts/clock_report.sh` |
 | SRAM clock lead, behind the SRAM clock gates | about 50 ps | 49.6 ps or more at SS, 28.3 ps or more at FF | `scripts/clock_report.sh` |
@@ -40,19 +41,68 @@ named by its commit as well, in the release table of `runs/README.rst`.
 | Clock pin slew at TT | 60 ps | 33.9 ps | sign-off clocks |
 | Slew, capacitance, port buffers | Liberty's limits | pass | sign-off electrical |
 | Static IR drop per rail, bumps 50 um apart | 3% | 1.70% VDD, 2.35% VSS with 16 um bump pads (estimate: rests on the SRAM power) | sign-off ir |
-| Power on the workload | | 33.9 mW, an estimate: 16.7 mW of it is SRAM power (5.9 mW from the fakeram views at each macro's duty and 10.8 mW from the limits' full-rate estimates) | sign-off power |
+| Power on the workload | | 33.9 mW (1.2: 33.934 mW, 1.1: 33.934 mW), an estimate: 16.7 mW of it is SRAM power (5.9 mW from the fakeram views at each macro's duty and 10.8 mW from the limits' full-rate estimates) | sign-off power |
 | DRC, LVS, routing | clean | 0 router markers, DRC clean (44 of 216 windows; stock markers not judged), LVS clean (SRAMs as black boxes) | sign-off |
 | Outline | 1.6:1, at most 19,992 um2 | 178.848 x 111.780 um (1.600), 19,992 um2, core 174.53 x 107.46 um | sign-off goals |
 | Standard-cell utilization (core less macros) | 56% at the start | 57.1% at the floorplan, 60.0% after global route | `scripts/check_floorplan.py` |
-| Placed standard cells | about 50,000, corrected to about 68,000 | 66,519 | sign-off, `doc/specification.rst` "Size" |
+| Placed standard cells | about 50,000, corrected to about 68,000 | 66,535 (1.2, 16 added by the ECO; 1.1: 66,519) | sign-off, `doc/specification.rst` "Size" |
 | Hold buffers | | 1,189, of which 278 on scan paths | `scripts/hold_classes.py` |
-| SLVT share | 35% of cells | 15 of 66,519 | `scripts/vt_mix.py` |
+| SLVT share | 35% of cells | 15 of 66,535 | `scripts/vt_mix.py` |
 | Scan chains | 8, one clock each, clk_cfg on chain 7 | 8 chains of 752 to 799 flops, ordered by clock leaf; shift test passes on the final netlist | `tests/scan/run.sh` |
+| SRAMs in scan shift (1.2) | no access, contents kept | 0 accesses, 0 clock edges and 0 changed words at each of the 6 macros over two full shifts of 814 cycles with a capture between | ECO scan shift simulation |
 | Reset registers and control outputs after each reset | known, at the RTL reset value | 46 of 46 checks | `tests/reset/run.sh` |
 | Coverage | 90% lines and branches | 99.9% lines, 99.85% branches | sign-off coverage |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off mutants |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (1.2: mutant 109 caught, 102 survives) | sign-off mutants |
 | Signal layers M1 to M7, supply M8 and M9 | as stated | signals on M2 to M7, supply pins on M9 | sign-off routing |
-| Hand-off views | built and checked | every view check passed; see `runs/r13_release.rst` | `make views` |
+| Hand-off views | built and checked | every view check passed on r13's database; see `runs/r13_release.rst` | `make views` |
+
+## Release 1.2
+
+Release 1.2 holds the six SRAMs still in scan shift (review row V5), as
+ECO `sram_shift` on the routed 1.1 database. Each wrapper's chip enable and
+clock gate enable become `enable & ~scan_en`, and the SRAM gates' own test
+enables are tied low, so no macro is accessed or clocked while the chains
+shift. The frozen RTL, constraints and scripts still rebuild r13's
+database. The ECO is `eco/sram_shift/edit.tcl` on that database, its RTL,
+constraint, bench and scan-test changes are patches in `eco/sram_shift/`
+that make applies to a copy, and it signs off under
+`signoff/papr_sram_shift.toml` with a `[frozen]` table.
+`runs/r14_sram_shift.rst` records it.
+
+| Figure | 1.1 (r13) | 1.2 target | 1.2 (r14) |
+|---|---|---|---|
+| Macro chip enables in shift | in every shift cycle | none, over every chain's load and unload | none: 0 accesses and 0 clock edges at each macro over two shifts of 814 cycles, met |
+| Macro contents across a shift | undefined | unchanged | unchanged (0 words changed), met |
+| Setup at SS, func | +35.6 ps | at least +25 ps | +37.5 ps, met; the new paths from `scan_en` have +103.6 ps |
+| Hold at FF and SS, both modes | +6.0 ps, +22.2 ps | not negative | +6.0 ps, +22.3 ps, met |
+| Cells added by the ECO | | at most 40; none moved; none removed but fill | 16 added, 0 moved, 0 resized, 0 removed; 22 fill cells taken out, met |
+| Nets rerouted by the ECO | | recorded | 29 nets changed by the ECO, and 6 held nets that the route moved to clear corner spacing (the frozen check counts 33) |
+| The ECO's route | | one session, within 30 minutes | 1,187 s in one stage, met for time; the stage runs the router three times (route, rule check, route again), so one session is missed in the strict sense |
+| Power on the workload (estimate) | 33.934 mW | within 1% of 1.1 | 33.934 mW (+0.001%), met |
+
+The ECO's route never met DRT-1231: it routes only the changed nets, with
+every other net held as special wiring, and pin access found an access
+point for every pin (`#stdCellPinNoAp = 0`). The router does not check
+corner spacing against special wiring, so its result broke that rule with
+six held wires, which the sign-off's routing check showed in a first run.
+The stage now checks the rules around the changed nets with the router's
+own checker, routes the six held nets of the first check again with the
+changed nets, and after that keeps the new wiring clear of any held wire
+that a marker names. The DRT-1231 of the frozen post-route stage (r10, r12,
+r13) lies in its route of the whole die, which this release leaves as it
+is, so its cause stays unproven.
+
+Control mutant 109 (`u_sequencer.input_enable` stuck at 1) is now caught by
+the ECO's bench, which counts every macro's reads and writes per symbol
+against the table in the specification (the input grid in process is read
+128 (N + 1) times) and fails in every run of the mutant. Control mutant 102
+(the reset value of `u_sequencer.butterfly_enable` inverted, which only
+opens the lanes' clock gates after reset) survived in r14. A scratch run of
+the same mutant set it aside as a power-saving enable, so its verdict
+depends on whether the tool's proof finishes. The equivalence checks hold
+`scan_en` low, as `[[inserted]]` says, so they cannot see the gating. The
+ECO's scan shift simulation is its cover, and it was seen to fail on the
+1.1 netlist (17 passed, 36 failed).
 
 ## Release 1.1
 
@@ -99,6 +149,13 @@ so the input ports and the ECO route fall short of three attempts.
 
 ## Status
 
+Run r14 gave SIGNOFF PASS for ECO `sram_shift` (29 checks) on the r13
+database, and its own checks (scan shift, reset, floorplan, Vt mix, clocks,
+register file ports and latency) passed on the ECO's database. The release
+run of 1.2, `make signoff` from an empty build folder with the ECO
+included, and its views and `--release` run are recorded in
+`runs/README.rst` when they are made.
+
 Run r13 gave SIGNOFF PASS in both modes at SS, TT and FF (29 checks), all
 eight own checks passed, `make views` checked every view, and `signoff run
 --release` passed on its database with `signoff/pending` empty. Runs r09 to
@@ -110,10 +167,9 @@ The RTL is frozen, with the outline above, which `doc/specification.rst`
 records. From there an RTL change needs a reason from a report, a review or
 a failing test, named in its commit message; the 1.1 changes name theirs.
 
-The surviving control mutant (`u_sequencer.input_enable` stuck at 1) only
-adds reads of an SRAM that the sequencer owns, whose data no output uses.
-A probe that hashed every output in every cycle of all twelve runs found it
-identical to the unmutated design, so no test can catch it.
+In 1.1 the surviving control mutant (`u_sequencer.input_enable` stuck at
+1) only added reads of an SRAM that no output uses, and no bench run could
+see it at the ports. From 1.2 the ECO's per-symbol access counts catch it.
 
 The model tests show the peak-power reduction of R1 (0.41 dB with the
 reserved tones alone, 1.80 dB with data-tone spill) within 0.1 dB of a
@@ -122,9 +178,10 @@ reference, because scaling the forward output by 2^(10 - s) restores the
 size of the noise transform but not its resolution, and STEP below 2.0
 limits what 16 reserved tones can take in one iteration.
 
-Known weaknesses: the throughput margin is 1.75%; the SRAMs are clocked,
-and can be written, in every scan shift cycle, because shift opens every
-SRAM clock gate (review row V5); the IR figure rests on the bump pad
+Known weaknesses: the throughput margin is 1.75%; in release 1.1 the SRAMs
+are clocked, and can be written, in every scan shift cycle (review row V5,
+fixed by the ECO of 1.2); the scan flops' `scan_en` tree takes up to 2.4 ns
+at SS, so capture must come at the shift rate (review row E6); the IR figure rests on the bump pad
 assumption stated in `doc/integration.rst`; the far clock leaf that the
 ECO stage mends comes from the tree builder, whose cause was not found.
 
@@ -143,7 +200,8 @@ The test command, which CI runs:
     make test
 
 It runs the model tests, the unit benches, `signoff run signoff/papr.toml
---only lock,design,bench,coverage,mutants`, the pass-latency script, the flow
+--only lock,design,bench,coverage,mutants`, the same on the ECO's patched
+copy under `signoff/papr_sram_shift.toml`, the pass-latency script, the flow
 through placement with its constraint, macro and supply checks,
 `signoff run --early` on the placed database, and the floorplan and scan
 target check with its own failing cases. The flow steps run beside the RTL
@@ -157,13 +215,19 @@ while a routing run shared the machine.
     make signoff                # every stage to GDS, the sign-off command and the own checks
     make units                  # pictures by unit, cell table and hold buffers by class
     make views                  # hand-off views in build/papr/views/
+    make eco-sram_shift         # the ECO of 1.2 on 6_final.odb, build/papr/7_sram_shift.gds
+    make views-sram_shift       # hand-off views of the ECO in build/papr/sram_shift/views/
 
 `make signoff` takes about two hours on eight threads (detailed route
 about 55 minutes, the ECO's route about 30 minutes, the sign-off command
 about 7 minutes; run r13). Its own checks, after the command, are the scan shift
 and four-state reset simulations of the final netlist, the floorplan
 check, the Vt mix, the clock report, the register-file port table and the
-pass latencies; `build/papr/reports/signoff_summary.txt` lists them.
+pass latencies; `build/papr/reports/signoff_summary.txt` lists them. It then
+runs the sign-off command on the ECO under `signoff/papr_sram_shift.toml`
+and the same checks on its database, with the ECO's own scan shift
+simulation (about nine minutes) and the floorplan check told that the SRAM
+gates' SE pins are tied low.
 
 Every stage saves a database in `build/papr/` and reruns only when the
 content of its inputs changes.
@@ -179,5 +243,6 @@ content of its inputs changes.
 | `tests/` | cases written by `tests/gen_cases.py`, unit benches, latency script |
 | `constraints/` | SDC for the func and shift modes |
 | `flow/` | Tcl flow library and the block's setup, floorplan, grid and clock files |
-| `signoff/` | sign-off configuration, locked limits, open items |
+| `signoff/` | sign-off configurations of 1.1 and of the ECO, locked limits, open items |
+| `eco/` | the ECO of 1.2: netlist edit, final step, and patches of the RTL, constraints, bench and scan test |
 | `runs/` | run table and records |
