@@ -593,7 +593,13 @@ Hand-off views
 them. For release 1.2, ``make views-sram_shift`` writes and checks the same
 views from the ECO's database ``build/papr/7_sram_shift.odb`` into
 ``build/papr/sram_shift/views/``, with the ECO's constraints, whose
-``scan_en`` has a functional budget of 400 ps.
+``scan_en`` has a functional budget of 400 ps. Their timing models give
+``scan_en`` setup and hold arcs to ``clk_core``, which end at the SRAM
+gates and chip enables and so are estimates, as the models' headers say.
+In run r14 every view check passed on these views, and the netlist check
+gave the sign-off's figures exactly (setup 37.47 ps at SS, hold 5.98 ps at
+FF), and the 13 damaged-view cases of ``tests/views`` each
+failed as expected on them.
 
 .. list-table::
    :header-rows: 1

@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import os
 import re
 import sys
 
@@ -116,7 +117,7 @@ def signoff_report(args):
     for entry in args.figure:
         name, value = entry.split("=")
         figures[name] = float(value)
-    inputs = {"build/papr/6_final.odb": args.odb_hash}
+    inputs = {f"build/papr/{os.environ.get('VIEWS_DB_NAME', '6_final.odb')}": args.odb_hash}
     write(args.target, json.dumps({"name": "papr", "verdict": "PASS", "figures": figures, "inputs": inputs}, indent=1) + "\n")
     print(f"damage: sign-off report with {', '.join(args.figure)}")
 

@@ -8,6 +8,9 @@ export PLATFORM_DIR=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
 export FLOW_BLOCK=${FLOW_BLOCK:-flow/papr}
 export THREADS=${THREADS:-4}
 SOURCE=${BUILD:-build/papr}
+DATABASE=${VIEWS_DB:-$SOURCE/6_final.odb}
+DATABASE_NAME=$(basename "$DATABASE")
+export VIEWS_DB_NAME=$DATABASE_NAME
 VIEWS_SIGNOFF=${VIEWS_SIGNOFF:-build/signoff/papr/report.json}
 WORK=$SOURCE/views_faults
 DAMAGE="python3 tests/views/damage.py"
@@ -20,7 +23,7 @@ scratch() {
     local folder=$WORK/$name
     rm -rf "$folder"
     mkdir -p "$folder/views" "$folder/reports"
-    ln -s "$(realpath "$SOURCE/6_final.odb")" "$folder/6_final.odb"
+    ln -s "$(realpath "$DATABASE")" "$folder/$DATABASE_NAME"
     for file in "$SOURCE"/views/*; do
         ln -s "$(realpath "$file")" "$folder/views/"
     done
@@ -50,7 +53,8 @@ expect() {
 # Run the netlist and abstract check of one mode on a scratch folder
 netlist_check() {
     local folder=$1 mode=$2 report=$3 spef=$4
-    BUILD=$folder VIEWS_MODE=$mode VIEWS_SIGNOFF=$report VIEWS_SPEF=$spef openroad -no_init -exit flow/lib/views_check.tcl
+    BUILD=$folder VIEWS_DB=$folder/$DATABASE_NAME VIEWS_MODE=$mode VIEWS_SIGNOFF=$report VIEWS_SPEF=$spef \
+        openroad -no_init -exit flow/lib/views_check.tcl
 }
 
 # Run the timing model check on a scratch folder
@@ -58,7 +62,7 @@ model_check() {
     BUILD=$1 sta -no_init -exit flow/lib/views_liberty_check.tcl
 }
 
-for file in "$SOURCE/6_final.odb" "$SOURCE/views/papr.lef" "$SOURCE/views/papr.v" "$SOURCE/views/papr_func.sdc" \
+for file in "$DATABASE" "$SOURCE/views/papr.lef" "$SOURCE/views/papr.v" "$SOURCE/views/papr_func.sdc" \
         "$SOURCE/views/papr_SS.lib" "$SOURCE/reports/views_port_timing_SS.txt"; do
     if [ ! -f "$file" ]; then
         echo "missing $file: run make views first"
@@ -126,7 +130,7 @@ expect "netlist check without a sign-off report" 1 "no sign-off report" \
 if [ -n "$SPEF" ]; then
     # Take the slack of the undamaged views as a stand-in where the sign-off report is missing
     reference=$VIEWS_SIGNOFF
-    odb_hash=$(sha256sum "$SOURCE/6_final.odb" | cut -d ' ' -f 1)
+    odb_hash=$(sha256sum "$DATABASE" | cut -d ' ' -f 1)
     if [ ! -f "$reference" ]; then
         folder=$(scratch clean)
         netlist_check "$folder" func "$folder/none.json" "$folder/views/papr.spef" > "$WORK/clean.log" 2>&1
@@ -147,7 +151,7 @@ if [ -n "$SPEF" ]; then
     folder=$(scratch other_database)
     $DAMAGE signoff_report "$folder/other.json" "$(echo other | sha256sum | cut -d ' ' -f 1)" \
         setup_slack_func_SS_ns=0.0 hold_slack_func_FF_ns=0.0
-    expect "sign-off report of another database" 1 "judged another 6_final.odb" \
+    expect "sign-off report of another database" 1 "judged another $DATABASE_NAME" \
         netlist_check "$folder" func "$folder/other.json" "$folder/views/papr.spef"
 
     folder=$(scratch moved_figure)
