@@ -54,7 +54,7 @@ of `runs/README.rst`.
 | Coverage | 90% lines and branches | 99.9% lines, 99.85% branches | sign-off coverage |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (1.2: mutant 109 caught, 102 survives) | sign-off mutants |
 | Signal layers M1 to M7, supply M8 and M9 | as stated | signals on M2 to M7, supply pins on M9 | sign-off routing |
-| Hand-off views | built and checked | every view check passed on r13's database; see `runs/r13_release.rst` | `make views` |
+| Hand-off views | built and checked | every view check passed on r13's database (`runs/r13_release.rst`) and on r14's (1.2), where the 13 damaged-view cases each failed as expected | `make views`, `make views-sram_shift` |
 
 ## Release 1.2
 
