@@ -99,7 +99,12 @@ against the table in the specification (the input grid in process is read
 (the reset value of `u_sequencer.butterfly_enable` inverted, which only
 opens the lanes' clock gates after reset) survived in r14. A scratch run of
 the same mutant set it aside as a power-saving enable, so its verdict
-depends on whether the tool's proof finishes. The equivalence checks hold
+depends on whether the tool's proof finishes. No port can show it, so no
+bench was added for it. The extra edge only moves stale values through the
+lanes and the twiddle table, which have no reset, and the lanes' outputs reach the
+register file only through the write selects (`result_source`), which the
+sequencer raises from `stage_valid` once a butterfly pass has filled the
+pipeline with its own operands. The equivalence checks hold
 `scan_en` low, as `[[inserted]]` says, so they cannot see the gating. The
 ECO's scan shift simulation is its cover, and it was seen to fail on the
 1.1 netlist (17 passed, 36 failed).
