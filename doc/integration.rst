@@ -8,13 +8,14 @@ the IFFT on the east edge, is configured over AXI4-Lite on the north edge,
 and is tested through eight scan chains on the south edge. These notes list
 what you must provide at chip level for the block's own sign-off to hold.
 
-Release 1.2 carries the database of ECO ``sram_shift`` (run r14), which
+Release 1.2 carries the database of ECO ``sram_shift`` (run r15), which
 holds the SRAMs still in scan shift. The ECO keeps the pins, the outline,
 the placement, the clock tree and the supply layers of release 1.1 (run
 r13), and the sign-off's frozen check holds it to that. So every figure
 below that comes from the final database and hand-off views of r13 holds
 for 1.2 too, and the figures that the ECO changes (slack, the scan
-behaviour, the sign-off and the views) name run r14. The table at the end
+behaviour, the sign-off and the views) name run r15, whose figures are
+those of r14, the ECO's first run on r13's database. The table at the end
 gives the source of each.
 
 Pins and budgets
@@ -363,7 +364,7 @@ copy of the cell library, as the sign-off does, or the registers behind a
 gate lose their clock in shift and their paths go untimed. The flat
 constraints of ``make views`` were written with the condition removed.
 
-.. list-table:: Worst slack, ps (r14, release 1.2)
+.. list-table:: Worst slack, ps (r15, release 1.2)
    :header-rows: 1
 
    * - Mode
@@ -535,12 +536,15 @@ block's figures mean.
 Sign-off
 --------
 
-Run r14 signed off the ECO under ``signoff/papr_sram_shift.toml`` with
-SIGNOFF PASS (29 checks), and the ECO's own scan shift simulation, reset
+Run r15, the ``make signoff`` of release 1.2 from a clean checkout,
+rebuilt r13's database and signed off the ECO on it under
+``signoff/papr_sram_shift.toml`` with SIGNOFF PASS (30 checks, and the
+same with ``--release``), and the ECO's own scan shift simulation, reset
 simulation, floorplan, Vt mix, clock, register file port and latency
 checks passed on its database. The ECO added 16 cells on fill and moved
-none, and routed its 29 nets and six held nets beside them, with every
-other wire as in r13. Its routing, DRC and LVS checks passed as r13's did.
+none, and routed its 29 nets and six held nets beside them, four of which
+took new wires, with every other wire as in r13. Its routing, DRC and LVS
+checks passed as r13's did.
 
 Run r13 ran ``make signoff`` from a clean checkout to GDS, and the sign-off
 command gave SIGNOFF PASS with 29 checks passed. The project's own eight
@@ -596,7 +600,7 @@ views from the ECO's database ``build/papr/7_sram_shift.odb`` into
 ``scan_en`` has a functional budget of 400 ps. Their timing models give
 ``scan_en`` setup and hold arcs to ``clk_core``, which end at the SRAM
 gates and chip enables and so are estimates, as the models' headers say.
-In run r14 every view check passed on these views, and the netlist check
+In runs r14 and r15 every view check passed on these views, and the netlist check
 gave the sign-off's figures exactly (setup 37.47 ps at SS, hold 5.98 ps at
 FF), and the 13 damaged-view cases of ``tests/views`` each
 failed as expected on them.

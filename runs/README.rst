@@ -200,13 +200,26 @@ project's own figure (cells and taps over the core less the macros).
      - 0
      - 8,635
      - 60.0% after global route, as r13
+   * - r15
+     - 487d858, release 1.1 rebuilt and ECO ``sram_shift`` on it
+     - GDS, ECO and both sign-offs, SIGNOFF PASS; ECO views checked, ``--release`` PASS
+     - 66,535
+     - 178.85 x 111.78
+     - +37.5 (1.1: +35.6)
+     - 0
+     - +6.0 ps at FF
+     - 0
+     - 0
+     - 8,635
+     - 60.0% after global route, as r13
 
 Releases
 --------
 
 A release is a commit of main whose database has passed ``signoff run
-signoff/papr.toml --release`` and whose hand-off views ``make views`` has
-checked. A checkout made for review carries no tags, so each release is
+--release`` on its configuration (``signoff/papr.toml``, and from 1.2
+``signoff/papr_sram_shift.toml``) and whose hand-off views ``make views``
+(from 1.2 ``make views-sram_shift``) has checked. A checkout made for review carries no tags, so each release is
 named by its commit as well as by its tag.
 
 .. list-table::
@@ -233,10 +246,16 @@ named by its commit as well as by its tag.
 
    * - 1.1
      - ``v1.1``
-     - the commit that adds this row
+     - ``beaa9f4``
      - r13
      - SIGNOFF PASS (30 checks, lock and run record judged, ``signoff/pending`` empty)
      - ``make views`` at 214b8d4, every check passed, and the 13 failing cases of ``tests/views`` on r13's views
+   * - 1.2
+     - ``v1.2``
+     - the commit that adds this row
+     - r15 (``make signoff`` at 487d858)
+     - SIGNOFF PASS of ``signoff/papr_sram_shift.toml`` (30 checks, lock and run record judged, ``signoff/pending`` empty)
+     - ``make views-sram_shift``, every check passed, and the 13 failing cases of ``tests/views`` on r15's ECO views
 
 The candidate runs r09 to r12 of release 1.1 were not released. r12 (commit
 9c45ec3) gave SIGNOFF FAIL on one clock pin 0.7 ps over the slew limit at
@@ -251,8 +270,9 @@ The run records are ``r01_trial.rst``, ``r02_depth16.rst``, ``r03_scan.rst``,
 ``r08_release.rst``, and the release 1.1 candidates ``r09_candidate.rst``,
 ``r10_candidate.rst``, ``r11_candidate.rst`` and ``r12_candidate.rst``
 (pictures by unit ``r12_units_placed.png`` and ``r12_units_routed.png``,
-which r13 repeats), the release 1.1 record ``r13_release.rst``, the
-record of ECO ``sram_shift`` for release 1.2 ``r14_sram_shift.rst``, with the routed picture
+which r13 and r15 repeat), the release 1.1 record ``r13_release.rst``, the
+record of ECO ``sram_shift`` ``r14_sram_shift.rst``, the release 1.2
+record ``r15_release.rst``, with the routed picture
 ``r06_layout.png``, the pictures by unit of r07 and r08
 (``r07_units_placed.png``, ``r07_units_routed.png``,
 ``r08_units_placed.png``, ``r08_units_routed.png``) and r08's chains

@@ -18,11 +18,11 @@ west of it and the clipper east.
 
 ## Targets
 
-Figures come from run r14, the sign-off of ECO `sram_shift` (release 1.2)
-on the database of run r13 at commit `8aa71c8`, unless the row names
-another run. r13 is the `make signoff` of release 1.1 at commit `64b66f6`
-from an empty build folder in a clone beside the project, and the ECO
-changes only the rows marked 1.2. A checkout made for review carries no
+Figures come from run r15, the `make signoff` of release 1.2 at commit
+`487d858` from an empty build folder in a clone beside the project, unless
+the row names another run. r15 rebuilt release 1.1 exactly as run r13 did
+(commit `64b66f6`), applied ECO `sram_shift` to that database and signed
+off both, and the ECO changes only the rows marked 1.2. A checkout made for review carries no
 tags, so each release is named by its commit as well, in the release table
 of `runs/README.rst`.
 
@@ -54,7 +54,7 @@ of `runs/README.rst`.
 | Coverage | 90% lines and branches | 99.9% lines, 99.85% branches | sign-off coverage |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (1.2: mutant 109 caught, 102 survives) | sign-off mutants |
 | Signal layers M1 to M7, supply M8 and M9 | as stated | signals on M2 to M7, supply pins on M9 | sign-off routing |
-| Hand-off views | built and checked | every view check passed on r13's database (`runs/r13_release.rst`) and on r14's (1.2), where the 13 damaged-view cases each failed as expected | `make views`, `make views-sram_shift` |
+| Hand-off views | built and checked | every view check passed on r13's database (`runs/r13_release.rst`) and on r15's ECO database (1.2, `runs/r15_release.rst`), where the 13 damaged-view cases each failed as expected | `make views`, `make views-sram_shift` |
 
 ## Release 1.2
 
@@ -67,17 +67,19 @@ database. The ECO is `eco/sram_shift/edit.tcl` on that database, its RTL,
 constraint, bench and scan-test changes are patches in `eco/sram_shift/`
 that make applies to a copy, and it signs off under
 `signoff/papr_sram_shift.toml` with a `[frozen]` table.
-`runs/r14_sram_shift.rst` records it.
+`runs/r14_sram_shift.rst` records how the ECO was made on r13's database,
+and `runs/r15_release.rst` the release run r15, which gives the figures
+below.
 
-| Figure | 1.1 (r13) | 1.2 target | 1.2 (r14) |
+| Figure | 1.1 (r13) | 1.2 target | 1.2 (r15) |
 |---|---|---|---|
 | Macro chip enables in shift | in every shift cycle | none, over every chain's load and unload | none: 0 accesses and 0 clock edges at each macro over two shifts of 814 cycles, met |
 | Macro contents across a shift | undefined | unchanged | unchanged (0 words changed), met |
-| Setup at SS, func | +35.6 ps | at least +25 ps | +37.5 ps, met; the new paths from `scan_en` have +103.6 ps |
+| Setup at SS, func | +35.6 ps | at least +25 ps | +37.5 ps, met; the new paths from `scan_en` have +102.9 ps |
 | Hold at FF and SS, both modes | +6.0 ps, +22.2 ps | not negative | +6.0 ps, +22.3 ps, met |
 | Cells added by the ECO | | at most 40; none moved; none removed but fill | 16 added, 0 moved, 0 resized, 0 removed; 22 fill cells taken out, met |
-| Nets rerouted by the ECO | | recorded | 29 nets changed by the ECO, and 6 held nets that the route moved to clear corner spacing (the frozen check counts 33) |
-| The ECO's route | | one session, within 30 minutes | 1,187 s in one stage, met for time; the stage runs the router three times (route, rule check, route again), so one session is missed in the strict sense |
+| Nets rerouted by the ECO | | recorded | 33, the frozen check's count: 29 nets changed by the ECO (16 new, 13 reconnected) and 4 held nets that the route moved to clear corner spacing; 2 more held nets were routed again onto their old wires |
+| The ECO's route | | one session, within 30 minutes | 1,147 s in one stage, met for time; the stage runs the router three times (route, rule check, route again), so one session is missed in the strict sense |
 | Power on the workload (estimate) | 33.934 mW | within 1% of 1.1 | 33.934 mW (+0.001%), met |
 
 The ECO's route never met DRT-1231: it routes only the changed nets, with
@@ -97,9 +99,10 @@ the ECO's bench, which counts every macro's reads and writes per symbol
 against the table in the specification (the input grid in process is read
 128 (N + 1) times) and fails in every run of the mutant. Control mutant 102
 (the reset value of `u_sequencer.butterfly_enable` inverted, which only
-opens the lanes' clock gates after reset) survived in r14. A scratch run of
-the same mutant set it aside as a power-saving enable, so its verdict
-depends on whether the tool's proof finishes. No port can show it, so no
+opens the lanes' clock gates after reset) survived in r14 and in the ECO's
+sign-off of r15, while the `--release` run of r15 set it aside as a
+power-saving enable, so its verdict depends on whether the tool's analysis
+finishes. No port can show it, so no
 bench was added for it. The extra edge only moves stale values through the
 lanes and the twiddle table, which have no reset, and the lanes' outputs reach the
 register file only through the write selects (`result_source`), which the
@@ -154,12 +157,12 @@ so the input ports and the ECO route fall short of three attempts.
 
 ## Status
 
-Run r14 gave SIGNOFF PASS for ECO `sram_shift` (29 checks) on the r13
-database, and its own checks (scan shift, reset, floorplan, Vt mix, clocks,
-register file ports and latency) passed on the ECO's database. The release
-run of 1.2, `make signoff` from an empty build folder with the ECO
-included, and its views and `--release` run are recorded in
-`runs/README.rst` when they are made.
+Run r15, the `make signoff` of release 1.2, gave SIGNOFF PASS for the
+frozen 1.1 design under `signoff/papr.toml` and for ECO `sram_shift` under
+`signoff/papr_sram_shift.toml` (30 checks each), in both modes at SS, TT
+and FF, and all eight own checks passed on each database (16 of 16).
+`make views-sram_shift` checked every view of the ECO's database, and
+`signoff run signoff/papr_sram_shift.toml --release` passed on it.
 
 Run r13 gave SIGNOFF PASS in both modes at SS, TT and FF (29 checks), all
 eight own checks passed, `make views` checked every view, and `signoff run
