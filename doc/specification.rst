@@ -616,7 +616,9 @@ to the uncertainty of every path between the two clocks.
 Each reset passes a two-flop synchronizer into its own domain, and all flops
 reset synchronously. Every clock gate's enable is ORed with the
 synchronized reset of its domain, so that gated flops see edges during
-reset. The SRAM gates are the exception: a macro holds no state that a
+reset. Out of reset, the gates of the lanes, the twiddle table, the clipper
+and the projector open only in the cycles of their own passes, so they stay
+shut after a reset until the first pass of their kind. The SRAM gates are the exception: a macro holds no state that a
 reset must reach, and its chip enable is low while the sequencer and the
 streams are in reset, so its gate stays shut.
 

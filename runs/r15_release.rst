@@ -233,3 +233,11 @@ the SRAMs are black boxes), antenna rules (the kit has none), the SRAM
 power and timing beyond their typical-only views, so every figure that
 rests on them is an estimate, and ``scan_en`` in the equivalence checks,
 which hold it low. A capture at 1 GHz is not timed (review row E6).
+
+After the release commit (cc8fc61, tag ``v1.2``) was made, ``signoff run
+signoff/papr_sram_shift.toml --release`` ran again on r15's database in
+the clone moved to that commit, and passed in the same way (30 checks, lock
+and record judged). In that run mutant 102 survived (19 of 20 control
+mutants caught), as in the ECO's sign-off of ``make signoff``.
+CI (``.ci/run`` with an empty HOME, in a fresh clone) passed 11 of 11
+tests on that commit.

@@ -41,6 +41,13 @@ model = ["build/papr/sram_shift/src/tb/models/fakeram_256x128.v"]
 name = "fakeram7_128x64"
 model = ["build/papr/sram_shift/src/tb/models/fakeram7_128x64.v"]
 
+# Unit clock gates after reset
+# Reads the gates' enables inside the design, since no port shows a unit gate opened with no pass running.
+[[extra_bench]]
+top = "unit_gates_tb"
+files = ["tests/unit/control/unit_gates_tb.sv"]
+plusargs = ["+test=unit_gates"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -102,12 +102,20 @@ against the table in the specification (the input grid in process is read
 opens the lanes' clock gates after reset) survived in r14 and in the ECO's
 sign-off of r15, while the `--release` run of r15 set it aside as a
 power-saving enable, so its verdict depends on whether the tool's analysis
-finishes. No port can show it, so no
-bench was added for it. The extra edge only moves stale values through the
-lanes and the twiddle table, which have no reset, and the lanes' outputs reach the
-register file only through the write selects (`result_source`), which the
-sequencer raises from `stage_valid` once a butterfly pass has filled the
-pipeline with its own operands. The equivalence checks hold
+finishes. No port can show it. The extra
+edge only moves stale values through the lanes and the twiddle table, which
+have no reset, and the lanes' outputs reach the register file only through
+the write selects (`result_source`), which the sequencer raises from
+`stage_valid` once a butterfly pass has filled the pipeline with its own
+operands. After release 1.2, the specification states that the unit gates
+stay shut after a reset until the first pass of their kind, and an extra
+bench of the ECO's configuration (`tests/unit/control/unit_gates_tb.sv`)
+counts every unit gate's edges from the third edge after each core reset.
+It catches mutant 102 (20 of 20 control mutants in `signoff run
+signoff/papr_sram_shift.toml --only lock,design,bench,coverage,mutants` on
+that commit) and fails on the mutated RTL in a scratch build. An extra bench
+does not count at a release, where the design's own bench alone gives 19 of
+20, and release 1.2 does not carry it. The equivalence checks hold
 `scan_en` low, as `[[inserted]]` says, so they cannot see the gating. The
 ECO's scan shift simulation is its cover, and it was seen to fail on the
 1.1 netlist (17 passed, 36 failed).
