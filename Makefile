@@ -27,7 +27,7 @@ export PLATFORM_DIR BUILD FLOW_BLOCK THREADS REGFILE_DEPTH RTL_FILES RTL_INCLUDE
 LOGS = $(BUILD)/logs
 STAMPS = $(BUILD)/stamps
 OPENROAD = openroad -no_init -exit
-LIB = flow/lib/common.tcl $(FLOW_BLOCK)/setup.tcl
+LIB = flow/lib/common.tcl $(FLOW_BLOCK)/setup.tcl $(FLOW_BASE)
 
 .PHONY: all synth floorplan pdn gplace place scan cts grt route eco final gds units checks signoff ci test clean FORCE
 all: place
@@ -71,7 +71,7 @@ $(BUILD)/1_synth.v: $(STAMPS)/synth
 	@cat $(BUILD)/reports/synth_cells.txt
 
 # Frozen outline, checked against the synthesized area
-OUTLINE_IN = flow/lib/outline_check.py $(FLOW_BLOCK)/setup.tcl $(BUILD)/1_synth.v $(MACRO_LEFS)
+OUTLINE_IN = flow/lib/outline_check.py $(FLOW_BLOCK)/setup.tcl $(FLOW_BASE) $(BUILD)/1_synth.v $(MACRO_LEFS)
 $(STAMPS)/outline: $(OUTLINE_IN) FORCE
 	$(call stamp,$(OUTLINE_IN))
 
@@ -104,8 +104,19 @@ $(STAMPS)/gplace: $(GPLACE_IN) FORCE
 $(BUILD)/3_1_gplace.odb: $(STAMPS)/gplace
 	$(call run,3_1_gplace,$(OPENROAD) flow/lib/gplace.tcl)
 
+# Scan enable branches ahead of the scan enable tree, in a block that has a script for them
+SCAN_ENABLE_SCRIPT = $(wildcard $(FLOW_BLOCK)/scan_enable.tcl)
+REPAIR_START = $(if $(SCAN_ENABLE_SCRIPT),3_1_scan_enable,3_1_gplace)
+export REPAIR_START
+SCAN_ENABLE_IN = $(SCAN_ENABLE_SCRIPT) $(LIB) $(SDC_ALL) $(BUILD)/3_1_gplace.odb
+$(STAMPS)/scan_enable: $(SCAN_ENABLE_IN) FORCE
+	$(call stamp,$(SCAN_ENABLE_IN),threads=$(THREADS))
+
+$(BUILD)/3_1_scan_enable.odb: $(STAMPS)/scan_enable
+	$(call run,3_1_scan_enable,$(OPENROAD) $(SCAN_ENABLE_SCRIPT))
+
 # Repair
-REPAIR_IN = flow/lib/repair.tcl $(LIB) $(SDC_ALL) $(BUILD)/3_1_gplace.odb
+REPAIR_IN = flow/lib/repair.tcl $(LIB) $(SDC_ALL) $(BUILD)/$(REPAIR_START).odb
 $(STAMPS)/repair: $(REPAIR_IN) FORCE
 	$(call stamp,$(REPAIR_IN),threads=$(THREADS))
 
@@ -247,7 +258,8 @@ checks: $(BUILD)/reports/checks_3_3_dplace.ok
 
 # Sign-off: every stage to GDS and the ECOs, the sign-off command and the project's own checks
 # SIGNOFF_ARGS passes options such as --record to the command.
-signoff: $(BUILD)/6_final.gds $(BUILD)/reports/units_routed.png $(BUILD)/7_sram_shift.gds $(BUILD)/sram_shift/1_synth.v
+signoff: $(BUILD)/6_final.gds $(BUILD)/reports/units_routed.png $(BUILD)/7_sram_shift.gds $(BUILD)/sram_shift/1_synth.v \
+		compact-gds compact-units
 	BUILD=$(BUILD) bash scripts/signoff.sh $(SIGNOFF_ARGS)
 
 # Hand-off views
@@ -255,6 +267,9 @@ include flow/views.mk
 
 # ECOs on the routed database
 include eco/sram_shift/eco.mk
+
+# Compact derivative
+include flow/papr_compact/compact.mk
 
 # Project test suite, as CI runs it
 test:

@@ -14,6 +14,8 @@ except ImportError:
     os.execvp("openroad", ["openroad", "-python", "-exit", "-no_splash", "-no_init", __file__, *sys.argv[1:]])
 
 # Targets
+# The released block's start, tolerance, die and core below are fixed with its outline. Settings
+# that give a utilization_tolerance are a derivative's, and their own values replace these four.
 UTILIZATION_PCT = 56.0
 UTILIZATION_TOLERANCE_PCT = 2.0
 ASPECT_RATIO = 1.6
@@ -46,15 +48,49 @@ def skip(name, detail):
     print(f"SKIP {name}: {detail}", flush=True)
 
 
-def read_settings(path):
-    """Tcl 'set name value' lines of the flow settings, braces and quotes removed."""
-    settings = {}
+def sourced_file(line, path):
+    """The file that a Tcl source line names, as a plain path or joined to the folder of its own script."""
+    text = line.split("#")[0].strip()
+    match = re.fullmatch(r"source\s+\[file join \[file dirname \[info script\]\]((?:\s+[\w.-]+)+)\]", text)
+    if match:
+        return os.path.join(os.path.dirname(path), *match[1].split())
+    match = re.fullmatch(r"source\s+([\w./-]+)", text)
+    if match:
+        return match[1]
+    sys.exit(f"FAIL read: {path}: cannot follow '{text}'")
+
+
+def read_settings(path, settings=None):
+    """Tcl 'set name value' lines of the flow settings, braces and quotes removed, with sourced files read in place."""
+    settings = {} if settings is None else settings
     with open(path) as file:
         for line in file:
+            if re.match(r"\s*source\s", line):
+                base = sourced_file(line, path)
+                if not os.path.exists(base):
+                    sys.exit(f"FAIL read: {base}, sourced by {path}, does not exist")
+                read_settings(base, settings)
+                continue
             match = re.match(r"\s*set\s+(?:::)?(\w+)\s+(.+?)\s*$", line)
             if match:
                 settings[match[1]] = match[2].strip("{}\"")
     return settings
+
+
+def read_targets(settings, path):
+    """Utilization, tolerance, die and core that the layout is held to."""
+    if "utilization_tolerance" not in settings:
+        return {"utilization": UTILIZATION_PCT, "tolerance": UTILIZATION_TOLERANCE_PCT,
+                "die": FROZEN_DIE_UM, "core": FROZEN_CORE_UM, "frozen": True}
+    try:
+        targets = {"utilization": 100 * float(settings["utilization"]), "tolerance": 100 * float(settings["utilization_tolerance"]),
+                   "die": tuple(float(value) for value in settings["die_area"].split()),
+                   "core": tuple(float(value) for value in settings["core_area"].split()), "frozen": False}
+    except (KeyError, ValueError) as error:
+        sys.exit(f"FAIL read: {path} sets utilization_tolerance but no readable utilization, die_area or core_area ({error})")
+    if len(targets["die"]) != 4 or len(targets["core"]) != 4 or not 0 < targets["utilization"] < 100 or targets["tolerance"] <= 0:
+        sys.exit(f"FAIL read: {path} has no usable die_area, core_area, utilization or utilization_tolerance")
+    return targets
 
 
 def read_block(path):
@@ -104,9 +140,14 @@ def counts_as_cell(master):
     return master.getType().startswith("CORE") and master.getType() != "CORE_SPACER" and not re.match(r"(DECAP|FILLER)", master.getName())
 
 
-def check_settings(settings, database):
+def check_settings(settings, database, targets):
     utilization = float(settings.get("utilization", "nan")) * 100
-    report("settings/utilization", abs(utilization - UTILIZATION_PCT) < 0.05, f"utilization {utilization:.1f}% (planned {UTILIZATION_PCT:g}%)")
+    if targets["frozen"]:
+        report("settings/utilization", abs(utilization - UTILIZATION_PCT) < 0.05, f"utilization {utilization:.1f}% (planned {UTILIZATION_PCT:g}%)")
+    else:
+        limit = float(settings.get("utilization_max", "nan")) * 100
+        report("settings/utilization", utilization + targets["tolerance"] <= limit + 1e-6,
+               f"utilization {utilization:.1f}% +- {targets['tolerance']:g}% (own start, inside utilization_max {limit:g}%)")
     aspect = float(settings.get("aspect_ratio", "nan"))
     report("settings/aspect_ratio", abs(aspect - ASPECT_RATIO) < 1e-6, f"aspect_ratio {aspect:g} (planned {ASPECT_RATIO:g})")
     halo = float(settings.get("macro_halo", "nan"))
@@ -126,7 +167,7 @@ def check_settings(settings, database):
     return halo
 
 
-def check_utilization(block):
+def check_utilization(block, targets):
     core = block.getCoreArea()
     core_area = microns(block, core.dx()) * microns(block, core.dy())
     core_box = box_microns(block, core)
@@ -141,22 +182,26 @@ def check_utilization(block):
             cell_area += microns(block, master.getWidth()) * microns(block, master.getHeight())
     free = core_area - macro_area
     utilization = 100 * cell_area / free if free > 0 else float("inf")
-    report("utilization", abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT,
+    report("utilization", abs(utilization - targets["utilization"]) <= targets["tolerance"],
            f"{utilization:.1f}% ({cell_area:.0f} um2 of cells and taps over {free:.0f} um2 of core outside the macros; "
-           f"target {UTILIZATION_PCT:g} +- {UTILIZATION_TOLERANCE_PCT:g}%)")
+           f"target {targets['utilization']:g} +- {targets['tolerance']:g}%)")
 
 
-def check_outline(block):
+def check_outline(block, targets, settings_path):
     die = box_microns(block, block.getDieArea())
     core = box_microns(block, block.getCoreArea())
     width, height = die[2] - die[0], die[3] - die[1]
     aspect = width / height
     report("outline", abs(aspect / ASPECT_RATIO - 1) <= ASPECT_TOLERANCE and width > height,
            f"{width:.2f} x {height:.2f} um, aspect {aspect:.3f} (target {ASPECT_RATIO:g} within {ASPECT_TOLERANCE:.0%}, long side west to east)")
-    for name, box, frozen in (("die", die, FROZEN_DIE_UM), ("core", core, FROZEN_CORE_UM)):
+    for name, box, fixed_box in (("die", die, targets["die"]), ("core", core, targets["core"])):
         text = " ".join(f"{value:.3f}" for value in box)
-        report(f"outline/frozen_{name}", all(abs(value - fixed) <= OUTLINE_TOLERANCE_UM for value, fixed in zip(box, frozen)),
-               f"{name} {text} um (frozen at {' '.join(f'{value:.3f}' for value in frozen)})")
+        planned = " ".join(f"{value:.3f}" for value in fixed_box)
+        matches = all(abs(value - fixed) <= OUTLINE_TOLERANCE_UM for value, fixed in zip(box, fixed_box))
+        if targets["frozen"]:
+            report(f"outline/frozen_{name}", matches, f"{name} {text} um (frozen at {planned})")
+        else:
+            report(f"outline/{name}", matches, f"{name} {text} um (set at {planned} in {settings_path})")
 
 
 def pin_side(block, instance):
@@ -486,13 +531,15 @@ def main():
 
     print(f"Checking {primary} with {arguments.settings}", flush=True)
     database, block = read_block(primary)
-    halo = check_settings(read_settings(arguments.settings), database)
+    settings = read_settings(arguments.settings)
+    targets = read_targets(settings, arguments.settings)
+    halo = check_settings(settings, database, targets)
     if arguments.floorplan and arguments.floorplan != primary:
         _, floorplan = read_block(arguments.floorplan)
-        check_utilization(floorplan)
+        check_utilization(floorplan, targets)
     else:
-        check_utilization(block)
-    check_outline(block)
+        check_utilization(block, targets)
+    check_outline(block, targets, arguments.settings)
     macros = check_macros(block)
     check_keepouts(block, macros, halo)
     check_pins(block, database)

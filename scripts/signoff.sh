@@ -80,6 +80,32 @@ step eco_regfile_ports env BUILD="$eco_build" SDC_FUNC="$eco_src/constraints/pap
   bash scripts/regfile_ports.sh "$eco.odb" "$eco.spef"
 step eco_latency bash "$eco_src/tests/latency/run.sh"
 
+# Compact derivative
+# The patched scan test runs from inside its copy, so it is given absolute paths.
+compact=build/papr_compact
+compact_src=$compact/sram_shift/src
+compact_verdict() {
+  signoff run signoff/papr_compact.toml --out build/signoff/papr_compact "$@"
+  grep -q -E "^SIGNOFF (PASS|OPEN)" "$logs/compact_command.log"
+}
+for file in "$compact/6_final.odb" "$compact/6_final.spef" "$compact/6_final.gds" "$compact/2_1_floorplan.odb" \
+  "$compact/reports/scan_chains_tree.rpt" "$compact/1_synth.v" "$compact_src/design.json"; do
+  [ -f "$file" ] || { echo "signoff: $file is missing, build it with make compact"; exit 1; }
+done
+step compact_command compact_verdict "$@"
+step compact_scan_shift bash "$compact_src/tests/scan/run.sh" "$PWD/$compact/6_final.odb" \
+  "$PWD/$compact/reports/scan_chains_tree.rpt"
+step compact_reset bash tests/reset/run.sh "$compact/6_final.odb"
+step compact_floorplan python3 scripts/check_floorplan.py --settings flow/papr_compact/setup.tcl \
+  --floorplan "$compact/2_1_floorplan.odb" --placed "$compact/6_final.odb" --tied-low '*.u_clock_gate.u_cell'
+step compact_vt_mix env BUILD="$compact" python3 scripts/vt_mix.py "$compact/6_final.odb"
+step compact_clocks env BUILD="$compact" FLOW_BLOCK=flow/papr_compact SDC_FUNC="$compact_src/constraints/papr_func.sdc" \
+  bash scripts/clock_report.sh "$compact/6_final.odb" "$compact/6_final.spef"
+step compact_regfile_ports env BUILD="$compact" FLOW_BLOCK=flow/papr_compact SDC_FUNC="$compact_src/constraints/papr_func.sdc" \
+  bash scripts/regfile_ports.sh "$compact/6_final.odb" "$compact/6_final.spef"
+step compact_latency bash "$compact_src/tests/latency/run.sh"
+
 grep -h -E "^SIGNOFF " "$logs/command.log" "$logs/eco_command.log" | tee -a "$summary"
+grep -h -E "^SIGNOFF " "$logs/compact_command.log" | tee -a "$summary"
 echo "signoff: $passed passed, $failed failed" | tee -a "$summary"
 [ "$failed" -eq 0 ]

@@ -67,6 +67,10 @@ step signoff_function verdict build/ci/signoff_function \
 step eco_function verdict build/ci/eco_function \
   bash -c "make eco-sram_shift-src && signoff run signoff/papr_sram_shift.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-eco-function"
 
+# Bench and mutants of the compact derivative on its patched copy
+step compact_function verdict build/ci/compact_function \
+  bash -c "make compact-src && signoff run signoff/papr_compact.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-compact-function"
+
 # Pass latencies and register file depths
 step latency bash tests/latency/run.sh
 
@@ -76,8 +80,8 @@ wait "$flow_group"
 passed=$(grep -c " passed$" build/ci/results || true)
 failed=$(grep -c " FAILED$" build/ci/results || true)
 failures=($(sed -n 's/ FAILED$//p' build/ci/results))
-if [ $((passed + failed)) -ne 11 ]; then
-  echo "tests: $((passed + failed)) results for 11 steps"
+if [ $((passed + failed)) -ne 12 ]; then
+  echo "tests: $((passed + failed)) results for 12 steps"
   failed=$((failed + 1))
 fi
 echo

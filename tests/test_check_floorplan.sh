@@ -51,6 +51,10 @@ openroad -python -exit -no_splash -no_init tests/faults/resize_die.py "$PLACED_D
 expect "changed outline" 1 "FAIL outline/frozen_die" \
     --floorplan "$FLOORPLAN_DB" --placed "$WORK/wide_die.odb" --settings "$SETTINGS"
 
+echo "== holding the released layout to the compact derivative's settings"
+expect "derivative outline" 1 "FAIL outline/die" \
+    --floorplan "$FLOORPLAN_DB" --placed "$PLACED_DB" --settings flow/papr_compact/setup.tcl
+
 echo "== making settings with signals up to M8"
 sed -E 's/^(set signal_layers ).*/\1M2-M8/' "$SETTINGS" > "$WORK/wrong_layer.tcl"
 expect "signal layer above M7" 1 "FAIL settings/signal_layers" \

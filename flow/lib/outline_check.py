@@ -4,6 +4,7 @@
 import argparse
 import json
 import math
+import os
 import re
 import sys
 
@@ -13,8 +14,12 @@ TAP_AREA = 0.108 * ROW
 
 
 def read_settings(path):
+    """Tcl 'set' lines of a settings file, following a 'source' of its parent's settings first."""
     settings = {}
     for line in open(path):
+        parent = re.match(r"\s*source\s+\[file join \[file dirname \[info script\]\]\s+([^]]+)\]\s*$", line)
+        if parent:
+            settings.update(read_settings(os.path.join(os.path.dirname(path), *parent.group(1).split())))
         match = re.match(r"\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2).strip("{}")

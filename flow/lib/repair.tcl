@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-flow_load 3_1_gplace
+flow_load [expr {[info exists ::env(REPAIR_START)] ? $::env(REPAIR_START) : "3_1_gplace"}]
 estimate_parasitics -placement
 flow_report_timing "Before repair"
 
@@ -21,10 +21,16 @@ estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout in the base flavour
 # scan_en is held by case analysis in both modes, so the resizer would leave its 6,000 loads on
-# the pin. It is freed for this repair alone, which gives it a buffer tree.
-unset_case_analysis [get_ports $scan_enable_port]
+# the pin. It is freed for this repair alone, which gives it a buffer tree. A block whose
+# constraints hold the scan enable pins and not the port (scan_enable_timed) keeps it free.
+set scan_enable_held [expr {![info exists scan_enable_timed] || !$scan_enable_timed}]
+if {$scan_enable_held} {
+    unset_case_analysis [get_ports $scan_enable_port]
+}
 repair_design -max_utilization [expr {100 * $max_utilization}]
-set_case_analysis 0 [get_ports $scan_enable_port]
+if {$scan_enable_held} {
+    set_case_analysis 0 [get_ports $scan_enable_port]
+}
 estimate_parasitics -placement
 puts [format "FLOW scan enable tree: %d loads on the pin" [llength [get_pins -of_objects [get_nets $scan_enable_port]]]]
 flow_report_timing "After design repair"

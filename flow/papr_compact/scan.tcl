@@ -1,0 +1,4 @@
+# Vasteras-PAPR compact scan chains
+
+# Stitch the released chains
+source [file join [file dirname [info script]] .. papr scan.tcl]
