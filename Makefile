@@ -258,8 +258,7 @@ checks: $(BUILD)/reports/checks_3_3_dplace.ok
 
 # Sign-off: every stage to GDS and the ECOs, the sign-off command and the project's own checks
 # SIGNOFF_ARGS passes options such as --record to the command.
-signoff: $(BUILD)/6_final.gds $(BUILD)/reports/units_routed.png $(BUILD)/7_sram_shift.gds $(BUILD)/sram_shift/1_synth.v \
-		compact-gds compact-units
+signoff: $(BUILD)/6_final.gds $(BUILD)/reports/units_routed.png $(BUILD)/7_sram_shift.gds $(BUILD)/sram_shift/1_synth.v compact
 	BUILD=$(BUILD) bash scripts/signoff.sh $(SIGNOFF_ARGS)
 
 # Hand-off views

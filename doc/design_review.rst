@@ -471,3 +471,243 @@ the sign-off's FF parasitics are the same file as its SS ones.
        data of row E2, the 400 ps functional budget and the settling time
        of row E6.
      - none, a document fault
+
+Release 1.3 plan
+----------------
+
+Release 1.3 adds the compact derivative ``papr_compact``, release 1.2's
+RTL in 90% of the outline (specification, "Compact derivative"). Its plan
+was reviewed from the requirements, the plan, the released floorplan and
+settings, the specification, the integration notes and the release run
+records, with nothing run, and the plan was changed for each row before
+the work started. The derivative's locked limits were tried on a copy of
+the project.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - At 17,993 um2 the core less the macros is about 12,500 um2 for
+       about 8,270 um2 of cells and taps, a start near 66%. The flow's
+       outline check stops above 58%, and the floorplan check holds 56%
+       within two points on the frozen die and core, so the derivative
+       stops at its floorplan and fails an own check.
+     - serious
+     - 56% is the released outline's start. The derivative derives its
+       own (66.2%), and both checks take its die, core, utilization and
+       tolerance from its settings, with papr's constants unchanged.
+     - the outline check and ``scripts/check_floorplan.py`` on the
+       derivative's databases, and the check's own case that holds the
+       released layout to the derivative's settings
+       (``tests/test_check_floorplan.sh``)
+   * - C2
+     - With the register file zone at twice its cells' area, the other
+       cells fill about 71% of their sites, above the placement density
+       of 0.70, so global placement stops.
+     - serious
+     - The placement density (0.80) and the zone density (0.70) are
+       derived from the placer's own figure outside the zone (75.4%),
+       with the released block's margin of about five points, and judged
+       at global route before the detailed route.
+     - the derivative's global placement and global route (run r16:
+       overflow 0, 26.0% of the resources)
+   * - C3
+     - A fresh flow hangs the six SRAM wrappers' ``scan_en`` loads on the
+       scan enable tree, which reaches its far SE pin 2.35 ns after the
+       port (row E6), against 400 ps of input delay at 1 GHz, so func
+       setup at SS fails by about 2 ns.
+     - serious
+     - The derivative's own stage after global placement takes the placer's
+       buffers out of the port's net and drives the SE pins from a tree
+       root and the wrappers' logic from a branch buffer, both beside the
+       port, which stays free of case analysis while the branch is
+       repaired. Rows E3 to E6 are worked again on its database.
+     - sign-off timing of ``papr_compact`` in func at SS and hold at FF
+   * - C4
+     - ``runs/signoff.csv`` holds rows for ``papr`` and
+       ``papr-sram_shift`` only, only ``--record`` writes rows, and CI
+       can't record, so the derivative's ``--release`` fails its record
+       check.
+     - moderate
+     - The release run records the derivative with ``--record`` on its
+       database, the file is committed, and ``--release`` runs in that
+       clone at that commit.
+     - the release run of 1.3
+   * - C5
+     - About 120 um between the grid macros leaves a middle gap of about
+       13 um, under the 16 um of a tapped row with its halos, so it
+       closes to the halos, and the clock, reset and AXI4-Lite pins over
+       the middle of the north edge stand over macros about 25 um from
+       the nearest row, with port register skew at 27.3 ps against 30 ps
+       in run r15.
+     - minor
+     - The specification states the geometry. The clocks and resets enter
+       over the 2 um middle gap, and the AXI4-Lite pins over the input
+       stream buffer gap.
+     - the floorplan review rows below, the sign-off ``clocks`` check of
+       ``papr_compact``
+
+Release 1.3 compact floorplan
+-----------------------------
+
+The derivative ``papr_compact`` places the release 1.2 netlist in 90% of
+the released outline (specification, section Compact derivative). Its
+floorplan and settings were reviewed on the derivative's development build
+once that build had reached global route. The cases below were worked
+through STA sessions on its global-route database, one corner a session at
+SS and FF, with parasitics estimated from the global route, and through
+``scripts/regfile_ports.tcl``, ``scripts/clock_report.tcl``,
+``scripts/hold_classes.py`` and ``scripts/check_floorplan.py`` on the same
+database. Each figure is set against the same measure of run r15's
+global-route database. Routing use by area was counted from the routing
+guides of both databases, one track for each net in each gcell, which comes
+within about 20% of the router's own figure for each layer. No detailed
+route, extraction, sign-off or IR analysis was run for the derivative, so
+every figure below is a global-route figure, and the last column names the
+run that will measure it on the routed database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The 67 pins of each stream must fit the strip above its grid macro,
+       now 16.5 um high instead of 22.5 um, at two M4 tracks (0.096 um) a
+       pin, with their port registers and the stream buffers beside them.
+     - none found
+     - Checked. The pins of each stream take 6.3 um (87.2 to 93.6 um) in
+       both builds. At global route the west strip holds 254 um2 of cells
+       in 351 um2 of rows (72%) and the east strip 179 um2 (51%), against
+       244 and 260 um2 in about 482 um2 each in run r15. At detailed
+       placement the input registers stood a mean 6.9 um from their pins
+       (r15 9.9 um), and the loads of ``out_ready`` reached 72 um from its
+       pin (r15 40 um). That path keeps +27.9 ps of setup at SS (r15
+       +17.5 ps), the worst port path of the block. The other stream paths
+       keep at least +236.9 ps.
+     - sign-off timing of the derivative in func at SS,
+       ``scripts/check_floorplan.py`` (pin sides)
+   * - F2
+     - The 128-bit read words cross from the grid macro pins to the
+       register file zone, and the read ports reach both lanes, the
+       clipper and the projector, at the new distances.
+     - none found
+     - Checked. The grid pins stand 65.8 um from the zone centre in x
+       (r15 70.5 um), and the farthest load of a read bit stands 108 um
+       from its pin (r15 119 um). At SS the read words keep +479.6 ps
+       (``u_grid0``) and +530.1 ps (``u_grid1``), against +535.0 and
+       +545.6 ps in run r15. From ``read_data`` the worst setup is
+       +171.5 ps into lane 0, +312.0 ps into lane 1, +137.5 ps into the
+       projector and +30.0 ps into the clipper, the block's worst register
+       path (r15 +41.7 ps). ``scripts/regfile_ports.tcl`` passes at both
+       corners, with read hold at FF down to +8.0 ps. Note that the entry
+       outputs now carry 169 hold buffer chains into the read tree, where
+       run r15 had 31, and the block 1,369 hold buffers against 1,164.
+     - ``scripts/regfile_ports.sh`` on the derivative's routed database,
+       sign-off timing at SS and FF
+   * - F3
+     - The register file zone is sized at 0.70 and the band placed at
+       0.80, so the read ports' fan-out is routed with the empty third of
+       the released zone gone.
+     - none found
+     - Checked at global route, which has no overflow on 26.01% of the
+       resources (r15 24.30%), with M2 52.0%, M3 38.0%, M4 35.2%, M5 8.7%,
+       M6 13.7% and M7 0.3%. The extra demand went to M2 and M3 rather
+       than above M4. Counted from the guides, the zone uses about 82% of
+       its M2 and 83% of its M3 capacity, with 39% and 44% of its gcells
+       above 90%, against 69% and 65% in run r15. Its cells fill 67.5% of
+       its rows (r15 48.3%). The detailed route is the test of the zone.
+     - detailed route of the derivative's development build (markers in
+       the zone)
+   * - F4
+     - The specification, section North edge, has the clock and reset
+       wires run straight down the 2 um middle gap to roots at the first
+       rows under the north macros. At global route none of the four nets
+       uses that lane. Each leaves its pin on M4 in the 2.16 um between the
+       core and the north die edge, ``clk_core`` and ``clk_cfg`` westward
+       over ``u_input1`` to x 61 um and ``rst_cfg_n`` eastward to
+       x 102 um. The ``clk_core`` root buffer stands in the band at
+       (62.0, 42.5) um, 86 um of wire from its pin (r15 95 um), and the
+       first ``clk_cfg`` buffer stands in the input stream buffer gap,
+       26 um from its pin (r15 6 um).
+     - minor
+     - The specification gives the routes and root positions that the
+       flow produces. Nothing depends on the lane. The entry holds
+       otherwise. The trees match within +1.9 ps at SS, and the port
+       registers stand -22.2 ps (``clk_core``) and -13.7 ps (``clk_cfg``)
+       from their means at SS against 30 ps (r15 +32.5 ps at global route,
+       +27.3 ps routed). At detailed placement the AXI4-Lite port registers
+       stood a mean 8.1 um from their pins (r15 7.5 um). They keep
+       +822.1 ps of setup at SS and +19.7 ps of hold at FF. The input
+       stream buffer gap that now holds them fills 90.0% of its rows with
+       310 hold buffers, where run r15's fullest north gap was at 83.2%.
+     - ``scripts/clock_report.sh`` on the derivative's routed database,
+       detailed route and ECO of the development build
+   * - F5
+     - ``scan_en`` falls 400 ps after the reference register clock and
+       must reach the six wrappers' chip enables and SRAM clock gates
+       within the cycle at SS. At FF it may rise at 0 ps just after an
+       access.
+     - none found
+     - Checked. At SS the branch keeps +127.1 ps at the ENA of the
+       ``u_grid1`` gate and at least +188.5 ps at the chip enables, over
+       the target of +25 ps (ECO on r14 +102.9 ps). At FF the worst hold
+       is +25.1 ps at ``u_corr1`` ``ce_in`` (ECO +71.1 ps) and +126.1 ps
+       at ENA. Repair sized the SE tree root up to BUFx24 and hung 19 more
+       BUFx24 in series on the way to the last SE pin
+       (``u_cfg.applied_set[266]``), which it reaches 1.93 ns after the
+       port at SS, inside the 2.4 ns settling time of row E6. The six SRAM
+       gate SE pins are tied low.
+     - sign-off timing of the derivative in func at SS and hold at FF, the
+       derivative's scan shift simulation
+   * - F6
+     - The rows farthest from a supply site carry 11% more power for each
+       unit of area, with the released drops of 1.70% (VDD) and 2.35%
+       (VSS) from run r13 against 3%.
+     - none found
+     - Not measured. The sites keep their x positions on the same M9
+       straps and move with the die centre in y. The farthest row, in the
+       north-west strip, is 54.5 um from a VSS site (r15 55.0 um) and
+       36.5 um from a VDD site (r15 46.4 um). No M2 rail runs more than
+       5.42 um from an M5 strap of its net (r15 5.26 um). The band's cells
+       fill 71.3% of its rows against 61.8%, and the north-west strip
+       72.3% against 50.5%. If the worst drop rose with that density,
+       VSS would read about 2.7%, an estimate that rests on the SRAM power.
+     - sign-off ``ir`` of the derivative with the sources in its
+       configuration, on the routed database and the workload
+   * - F7
+     - An input with 0 ps of minimum delay must not break hold at its port
+       register, whose leaf is hung 14 ps ahead of the clock's mean.
+     - none found
+     - Checked. The input registers of ``clk_core`` stand up to 22.2 ps
+       ahead of the mean at SS. At FF the inputs keep +18.9 ps
+       (``in_data``), +38.7 ps (``out_ready``), +19.7 ps (AXI4-Lite) and
+       +11.7 ps (``scan_in``) of hold, against +17.0, +24.0, +16.0 and
+       +12.4 ps in run r15.
+     - sign-off timing of the derivative at FF, port registers in
+       ``scripts/clock_report.sh``
+   * - F8
+     - The specification keeps the SRAM clocks about 50 ps ahead of the
+       flops, which covers the macros' 50 ps write hold at SS. At global
+       route the lead is 37.8 to 53.3 ps at SS (``u_corr1`` least) and
+       22.5 to 32.2 ps at FF, against 51.0 to 67.9 ps and 30.1 to 41.6 ps
+       in run r15. The clock stage fitted every tap within its tolerance of
+       8 ps, so the lead is lost after the fit. The cause was not traced.
+     - minor
+     - The clock stage measures the lead again after its last edit and
+       refits a macro under about 45 ps, or the specification gives the
+       lead that the flow holds. Nothing fails at global route. The SRAM
+       hold class grew from 16 to 26 buffers, and the write inputs keep
+       +6.0 ps of hold at FF (``u_grid0``, r15 +6.8 ps).
+     - SRAM lead in ``scripts/clock_report.sh`` of the derivative, SRAM
+       class of ``scripts/hold_classes.py``

@@ -18,6 +18,12 @@ behaviour, the sign-off and the views) name run r15, whose figures are
 those of r14, the ECO's first run on r13's database. The table at the end
 gives the source of each.
 
+Release 1.3 carries the block in two outlines. The first is the block of
+release 1.2, unchanged, and the sections below describe it. The second is
+the compact derivative ``papr_compact`` of 169.344 x 105.840 um, which has
+the same function and pins in a smaller die. "Compact derivative" gives
+what differs for it.
+
 Pins and budgets
 ----------------
 
@@ -704,12 +710,232 @@ that the check fails on it.
 * The layout must have the single top cell ``papr``, every placed instance
   of the database, and an extent inside the die.
 
+Compact derivative
+------------------
+
+The derivative ``papr_compact`` is the block of release 1.2 in a die of
+169.344 x 105.840 um, with its origin at 0 0 and the same aspect ratio of
+1.6:1. It is built from the RTL of release 1.2 with the ``sram_shift``
+patches and the ECO's constraints. Its function, pin names, timing models'
+ports, port budgets, clocks, resets and scan behaviour are therefore those
+of the sections above, including the SRAMs held still while ``scan_en`` is
+high and the functional budget of 400 ps on ``scan_en``. Its floorplan,
+placement and clock tree are its own, and so are its pin positions, its
+supply straps and every figure that rests on its layout.
+
+The module, the abstract's macro, the timing models' cell and the layout's
+top cell are named ``papr`` in both outlines. A chip library can therefore
+hold only one of the two outlines under that name.
+
+Pin positions
+~~~~~~~~~~~~~
+
+Every pin keeps the edge, layer and shape of its interface given in "Pins
+and budgets". The stream pins also keep their span along the west and east
+edges, and the pins on the north and south edges moved.
+
+.. list-table:: Pin spans of the derivative (r16)
+   :header-rows: 1
+
+   * - Interface
+     - Pins
+     - Edge, layer
+     - Span along the edge
+     - Span in release 1.2
+   * - input stream
+     - ``in_valid``, ``in_sos``, ``in_data[63:0]``, ``in_ready``
+       (67)
+     - west, M4
+     - y 87.216 to 93.576 um
+     - the same
+   * - output stream
+     - ``out_valid``, ``out_sos``, ``out_data[63:0]``, ``out_ready``
+       (67)
+     - east, M4
+     - y 87.216 to 93.576 um
+     - the same
+   * - AXI4-Lite
+     - ``cfg_*`` (98)
+     - north, M5
+     - x 56.496 to 65.832 um
+     - x 84.720 to 119.400 um
+   * - clocks and resets
+     - ``rst_core_n``, ``clk_core``, ``rst_cfg_n``, ``clk_cfg``, in that
+       order from the west
+     - north, M5
+     - x 84.528 to 84.840 um
+     - x 89.232 to 89.544 um, with ``clk_cfg`` at the west end
+   * - scan
+     - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]`` (17)
+     - south, M5
+     - x 34.848 to 134.520 um
+     - x 35.424 to 143.400 um
+
+In the derivative the four 128x64 macros stand closer together along the
+north edge, and the gap between ``u_input1`` and ``u_corr0`` is closed to
+their two halos. The clock and reset pins are still at the middle of the
+north edge, but they now stand over that 2 um gap (x 83.632 to 85.632 um),
+and their wires run down it to the clock roots in the rows below the
+macros. The AXI4-Lite pins now stand over the input stream buffer gap,
+which runs from the halo of ``u_input0`` to that of ``u_input1`` (x 42.6 to
+65.9 um), with the port registers and the configuration unit in the rows
+below them.
+
+.. list-table:: Scan pins of the derivative (r16)
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - ``scan_in[i]``, x (um)
+     - ``scan_out[i]``, x (um)
+   * - 0
+     - clk_core
+     - 34.860
+     - 36.876
+   * - 1
+     - clk_core
+     - 48.780
+     - 50.796
+   * - 2
+     - clk_core
+     - 62.748
+     - 64.764
+   * - 3
+     - clk_core
+     - 76.716
+     - 78.684
+   * - 4
+     - clk_core
+     - 104.604
+     - 106.572
+   * - 5
+     - clk_core
+     - 118.524
+     - 120.540
+   * - 6
+     - clk_core
+     - 132.492
+     - 134.508
+   * - 7
+     - clk_cfg
+     - 90.636
+     - 92.652
+
+The positions are the centres of the pin shapes on the south edge (M5, y 0
+to 0.084 um). ``scan_en`` is at x 94.668 um.
+
+Supply pins and sites
+~~~~~~~~~~~~~~~~~~~~~
+
+The supply pins are the M9 straps of the power grid, 1.6 um wide, from
+y = 2.151 to 103.689 um. They keep the x positions of the released block,
+one strap of each rail every 24 um. The VSS strap at x 176.16 um would lie
+outside the smaller die, so each rail has seven straps.
+
+.. list-table:: Supply pins of the derivative (r16)
+   :header-rows: 1
+
+   * - Rail
+     - Straps
+     - Strap centres, x (um)
+   * - VDD
+     - 7
+     - 10.76, 34.76, 58.76, 82.76, 106.76, 130.76, 154.76
+   * - VSS
+     - 7
+     - 8.16, 32.16, 56.16, 80.16, 104.16, 128.16, 152.16
+
+The assumed supply sites are placed by the rule of the released block.
+Each rail has nine sites, in three columns 48 um apart and three rows 50 um
+apart, and each site is a 16 um pad on one strap of its rail. The columns
+stand on the same straps as before. The rows are centred on the smaller
+core, at y 2.92, 52.92 and 102.92 um, so the pads of the top and bottom
+rows meet their strap along 8.77 um only, and those of the middle row along
+16 um. The sites are listed under ``[power]`` in
+``signoff/papr_compact.toml``.
+
+.. list-table:: Assumed supply sites of the derivative (r16)
+   :header-rows: 1
+
+   * - Rail
+     - Strap centres, x (um)
+     - Pads along each strap, y (um)
+   * - VDD
+     - 34.76, 82.76, 130.76
+     - 2.151 to 10.92, 44.92 to 60.92, 94.92 to 103.689
+   * - VSS
+     - 56.16, 104.16, 152.16
+     - 2.151 to 10.92, 44.92 to 60.92, 94.92 to 103.689
+
+Your bumps, or the chip grid that feeds the block, must reach each of these
+18 sites over the whole span given for it. The limit of 3% a rail again
+covers the chip and the block together. The derivative's static IR drop
+from these sites, the share that it leaves for the chip grid, and its power
+on the sustained workload are given in the run record of its release run.
+The IR drop and power tables of "Power" do not apply to it.
+
+Sign-off figures
+~~~~~~~~~~~~~~~~
+
+The derivative is signed off under ``signoff/papr_compact.toml``, with the
+limits of the released block and its own outline. The figures that rest on
+its routed layout are given in the run record of its release run, in place
+of the r13 and r15 figures of the sections above:
+
+* worst setup and hold slack in each mode, and the slack of the paths from
+  ``scan_en`` through the SRAM gating
+* the clock insertion delays at each corner, the match of the two trees and
+  the clock tree paths in the timing models
+* the length, shift cycles and polarity of each chain
+* the earliest output against the models, and the DRC windows checked
+
+Every rule for the chip in the sections above holds for the derivative as
+it stands, among them the 50 ps limit on the skew between the two clock
+pins. The notes on the SRAM views and on what the sign-off did not cover
+apply to it as well.
+
+Views
+~~~~~
+
+``make views-compact`` builds the derivative through its layout, then
+writes its views from ``build/papr_compact/6_final.odb`` into
+``build/papr_compact/views/`` and checks them. The files have the names of
+the release 1.2 views, so keep the two sets apart by folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File in ``build/papr_compact/views/``
+     - View
+   * - ``papr.gds``
+     - layout, from ``build/papr_compact/6_final.gds``
+   * - ``papr.lef``
+     - abstract
+   * - ``papr.v``
+     - netlist
+   * - ``papr.spef``
+     - parasitics, for every corner
+   * - ``papr_SS.lib``, ``papr_TT.lib``, ``papr_FF.lib``
+     - timing models
+   * - ``papr_func.sdc``, ``papr_shift.sdc``
+     - constraints
+
+The timing models are written with the ECO's constraints as copied into
+``build/papr_compact/sram_shift/src/constraints/``, so ``scan_en`` keeps its
+setup and hold arcs to ``clk_core``. Every check of "How the views are
+checked" runs on these views, with the derivative's outline in place of
+the released one and its own sign-off report
+(``build/signoff/papr_compact/report.json``). The results of these checks
+are given in the run record of its release run.
+
 Figures and their sources
 -------------------------
 
-Every figure comes from run r13 except the drop with point feeds. The
-reports named below are in ``build/papr/reports/`` of its build, and the
-sign-off command's report is ``build/signoff/papr/report.json``.
+Every figure of the released outline comes from run r13 except the drop
+with point feeds. The reports named below are in ``build/papr/reports/`` of
+its build, and the sign-off command's report is
+``build/signoff/papr/report.json``. The derivative's figures come from its
+development build in ``build/papr_compact/``, run r16.
 
 .. list-table::
    :header-rows: 1
@@ -767,5 +993,16 @@ sign-off command's report is ``build/signoff/papr/report.json``.
    * - DRC windows, stock markers
      - 44 of 216, 21,574 in 15 rules
      - sign-off report, ``drc`` check
+   * - the derivative's pin spans and scan pin positions
+     - Compact derivative, Pin positions
+     - the derivative's floorplan database of run r16
+       (``2_1_floorplan.odb``), read through the block terminals' shapes
+   * - the derivative's M9 straps
+     - Compact derivative, Supply pins and sites
+     - the derivative's power grid database of run r16 (``2_2_pdn.odb``)
+   * - the derivative's supply sites
+     - Compact derivative, Supply pins and sites
+     - ``[power]`` in ``signoff/papr_compact.toml``, written by
+       ``scripts/power_sources.py`` from the same database
 
 The next run replaces each of them from the same source.

@@ -708,6 +708,143 @@ check's tolerance of two points). Clock trees, hold buffers and repair then
 raise the figure, and a change that adds cells must fit inside the same
 outline.
 
+Compact derivative
+------------------
+
+The block is placed sixteen times on the chip, so release 1.3 adds a
+derivative, ``papr_compact``, in an outline of 90% of the released one. Its
+RTL is that of release 1.2 (``rtl/`` with the ``sram_shift`` patches,
+REGFILE_DEPTH 16), with the same ports, clocks, modes, memories and limits,
+and its constraints are the ECO's copies, which time ``scan_en`` to the
+SRAM wrappers. Only its floorplan and placement settings differ, in
+``flow/papr_compact``, and it builds in a folder of its own (``make
+compact``). Its sign-off configuration is ``signoff/papr_compact.toml``.
+
+.. list-table:: Outline of the derivative
+   :header-rows: 1
+
+   * - Item
+     - Released
+     - Derivative
+   * - Die
+     - 178.848 x 111.780 um, 19,992 um2
+     - 169.344 x 105.840 um, 17,923 um2 (89.7%)
+   * - Aspect ratio
+     - 1.600
+     - 1.600
+   * - Core
+     - 174.528 x 107.460 um, 18,755 um2
+     - 165.024 x 101.520 um, 16,753 um2
+   * - Core less the macros
+     - 14,501 um2
+     - 12,500 um2
+   * - Cells and taps at the floorplan
+     - 8,284 um2
+     - 8,274 um2
+   * - Utilization at the floorplan
+     - 57.1%
+     - 66.2%
+   * - Placement density, register file zone density
+     - 0.70, 0.50
+     - 0.80, 0.70
+
+The die keeps the core margin of 2.16 um, so the core corners stay on the
+row, site and M4 track grids. Its width is the largest multiple of 0.432 um
+(the common step of the site and the track) and its height the largest
+multiple of the row height that keep the area within the goal of
+17,993 um2 at exactly 1.6:1. The core less the macros then holds
+12,500 um2 for the same 8,270 um2 of synthesized cells and taps, so the
+derivative starts at 66% where the released block started at 56%. The
+outline check of the flow stops above 68%, and the floorplan check holds
+66% within two points.
+
+The densities follow from the free area outside the register file zone.
+The global placer counts an allowance for pin density, about 700 um2, with
+the cells, and the zone and the strips under halos are fixed area to it.
+The released block's placer saw 65.2% of its free sites taken outside the
+zone under a density of 0.70, so it kept a margin of about five points, and
+its global route then used 24.3% of the routing resources with no overflow
+(M2 50.3%, M3 34.7%, M4 33.1%, M5 6.5%, M6 12.7%, M7 0.1%). With the zone
+sized at 0.70 the derivative's placer sees 75.4% taken outside it, so the
+placement density is 0.80, which keeps the same margin. The released zone
+was sized at 0.50, and its cells were packed at the placer's 0.70 in the
+lower two thirds of it, with the top third empty. The derivative's zone is
+sized at 0.70, 786 um2 for 564 um2 of cells with their pin allowance
+(71.7%), which packs the cluster about as densely as before and gives the
+empty third back to the band. The layers above M4 carried under 13% of
+their capacity in the released route, so the derivative's extra wire
+demand, about 10% more a unit of area, has room there, and the congestion
+map at global route is the test of both settings.
+
+Macros and channels
+~~~~~~~~~~~~~~~~~~~
+
+The grid macros stand flush with the south-west and south-east core
+corners as before, and the four 128x64 macros stand flush with the north
+edge in their facing pairs, with channels of about 6 um beside the grid
+macros. Between the grid macros the north row now spans 119.6 um for four
+macros of 16.72 um. With stream buffer gaps of 20 um as released, the
+middle gap would be 12.7 um, narrower than a tapped row of 14 um with its
+halos, so the middle gap closes to the two halos (2 um) and each stream
+buffer gap widens to 25.35 um. The strips above the grid macros, which
+carry the stream pins and their buffers, shrink from 22.5 um to 16.5 um of
+height. Each stream has 67 pins, which need about 6.4 um of edge at two M4
+tracks a pin.
+
+North edge
+~~~~~~~~~~
+
+In the released floorplan the clocks and resets entered over the middle of
+the north edge, above a middle gap with rows, and the AXI4-Lite pins
+spread 30 um to either side of it. In the derivative the middle of the
+north edge lies over the closed middle gap, with ``u_input1`` and
+``u_corr0`` on either side, so the following moved.
+
+- The clock and reset pins stand over the 2 um middle gap, the nearest
+  point of the north edge to the middle of the band. The macros reach up
+  to the core edge, so the router takes their wires along the 2.16 um
+  margin between the core and the die edge on M4 and down the nearest
+  channel, and the tree builder places the clock roots in the band (the
+  ``clk_core`` root about 86 um of wire from its pin at global route, 95 um
+  in run r15). The two trees still match within about 2 ps.
+- The AXI4-Lite pins stand over the input stream buffer gap, from the
+  halo of ``u_input0`` to that of ``u_input1`` (42.6 to 65.9 um). Its
+  port registers and the configuration unit, which sat in and beside that
+  gap in the released placement, find rows right under the pins there,
+  beside the input stream buffer, rather than 25 um behind a macro.
+
+The port registers still take leaves of their own from the clock script,
+which holds them within 30 ps of their clock's mean.
+
+Scan enable to the SRAM wrappers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.2 the ECO gave the wrappers' chip enables and gates a branch
+of ``scan_en`` of their own, ahead of the scan enable tree. A fresh flow
+would bury those six loads inside the tree, which reaches its farthest SE
+pin about 2.35 ns after the port, against 400 ps of input delay at 1 GHz.
+The derivative's flow has a stage of its own after global placement
+(``flow/papr_compact/scan_enable.tcl``) that takes out the buffers that the
+timing-driven placer put behind the port, moves every SE pin behind a tree
+root (BUFx12f) and the wrappers' logic behind a branch buffer (BUFx6f),
+both beside the port. The constraints hold the SE pins, not the port, by
+case analysis, so the repair that follows builds the tree behind its root
+and repairs the branch for slew and setup like any other path.
+
+Power grid and clocks
+~~~~~~~~~~~~~~~~~~~~~
+
+The power grid keeps every strap's layer, width, pitch and offset, laid
+over the smaller core, and the supply sites at the assumed bumps, 50 um
+apart for each rail, are derived again for the new die by
+``scripts/power_sources.py``. The clock structure is that of release 1.1:
+the register file subtree, the SRAM clocks behind their gates hung 50 ps
+ahead of the flops' mean at SS, the port register leaves, and the two trees
+matched within 20 ps. The clock stage hangs every SRAM clock within 8 ps of
+its target, but the lead shrinks by the global route to 38 to 53 ps at SS
+(51 to 68 ps in run r15), for a cause that was not traced. Hold repair covers the rest of the macros' 50 ps hold,
+with 26 buffers on SRAM inputs against 16.
+
 Size
 ----
 

@@ -27,7 +27,9 @@ compact-src:
 compact-%: compact-src
 	$(MAKE) $* $(COMPACT_VARS)
 
-compact: compact-gds compact-units
+# GDS and pictures in one run of the flow, so that no two runs share the build folder
+compact: compact-src
+	$(MAKE) gds units $(COMPACT_VARS)
 
 # Hand-off views of the derivative
 views-compact: compact-gds
