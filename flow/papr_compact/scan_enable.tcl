@@ -63,29 +63,93 @@ foreach iterm $branch_loads {
         [[[$iterm getInst] getMaster] getName]]
 }
 
-# Drive the tree and the branch from buffers beside the port
-# Both stand on the first rows above the south edge. The tree root takes every SE pin and the branch
-# buffer the wrappers' logic, so that the port sees two loads and the repair that follows builds
-# the scan enable tree behind its root, away from the branch.
-set port_x [[[lindex [$port getBPins] 0] getBBox] xMin]
-lassign $core_area core_llx core_lly
-proc drive_loads {master_name name x loads} {
-    global block db dbu core_lly port_net
-    set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
+# Add a buffer that drives a set of loads from a net
+proc add_driver {master_name name input_net x y loads} {
+    global block db dbu
+    set inst [odb::dbInst_create $block [$db findMaster $master_name] ${name}_buffer]
     set net [odb::dbNet_create $block $name]
     foreach iterm $loads {
         $iterm disconnect
         $iterm connect $net
     }
-    [$inst findITerm A] connect $port_net
+    if {$input_net ne "NULL"} {
+        [$inst findITerm A] connect $input_net
+    }
     [$inst findITerm Y] connect $net
-    $inst setLocation [expr {round($x)}] [expr {round(($core_lly + 1.0) * $dbu)}]
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
     $inst setPlacementStatus PLACED
-    puts [format "%s (%s) at %.2f um on the south edge drives %d pins" $name $master_name \
-        [expr {$x / double($dbu)}] [llength $loads]]
+    return $net
 }
-drive_loads $scan_enable_tree_buffer scan_enable_tree $port_x $tree_loads
-drive_loads $scan_enable_branch_buffer scan_enable_sram [expr {$port_x + 2 * $dbu}] $branch_loads
+
+# Give the mean location of a set of pins in dbu
+proc centre_of {iterms} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+# Drive the tree and the branch from buffers beside the port
+# Both stand on the first rows above the south edge, so that the port sees two loads and the
+# branch stays ahead of the tree.
+set port_x [[[lindex [$port getBPins] 0] getBBox] xMin]
+lassign $core_area core_llx core_lly core_urx core_ury
+set south_y [expr {($core_lly + 1.0) * $dbu}]
+set tree_net [add_driver $scan_enable_tree_buffer scan_enable_tree $port_net $port_x $south_y {}]
+add_driver $scan_enable_branch_buffer scan_enable_sram $port_net [expr {$port_x + 2 * $dbu}] $south_y $branch_loads
+puts [format "Branch buffer beside the port at %.2f um drives %d pins" [expr {$port_x / double($dbu)}] \
+    [llength $branch_loads]]
+
+# Build the tree in columns and bins
+# The resizer buffers a net of thousands of untimed loads as chains of repeaters with nets of about
+# a hundred loads each. Those met the slew limit at global route, but once routed they read up to
+# 538 ps at SS against 320 ps on 520 SE pins (run r16). The tree is built here instead: each bin
+# of a grid over the core gets a leaf buffer at the centre of its SE pins, each column of bins a
+# column buffer at the centre of its leaves, and the columns hang on the root. A grid of 12 by 8
+# gives bins of about 14 x 13 um with about 65 SE pins each.
+set scan_enable_columns 12
+set scan_enable_rows 8
+set scan_enable_leaf_buffer BUFx6f_ASAP7_75t_L
+set scan_enable_column_buffer BUFx12f_ASAP7_75t_L
+set bin_width [expr {($core_urx - $core_llx) * $dbu / $scan_enable_columns}]
+set bin_height [expr {($core_ury - $core_lly) * $dbu / $scan_enable_rows}]
+array set bins {}
+foreach iterm $tree_loads {
+    lassign [[$iterm getInst] getLocation] x y
+    set column [expr {min($scan_enable_columns - 1, max(0, int(($x - $core_llx * $dbu) / $bin_width)))}]
+    set row [expr {min($scan_enable_rows - 1, max(0, int(($y - $core_lly * $dbu) / $bin_height)))}]
+    lappend bins($column,$row) $iterm
+}
+set leaves 0
+set largest 0
+for {set column 0} {$column < $scan_enable_columns} {incr column} {
+    set leaf_pins {}
+    for {set row 0} {$row < $scan_enable_rows} {incr row} {
+        if {![info exists bins($column,$row)]} {
+            continue
+        }
+        lassign [centre_of $bins($column,$row)] x y
+        set leaf_net [add_driver $scan_enable_leaf_buffer scan_enable_leaf_${column}_$row NULL $x $y $bins($column,$row)]
+        foreach iterm [$leaf_net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend leaf_pins [[$iterm getInst] findITerm A]
+            }
+        }
+        set largest [expr {max($largest, [llength $bins($column,$row)])}]
+        incr leaves
+    }
+    if {![llength $leaf_pins]} {
+        continue
+    }
+    lassign [centre_of $leaf_pins] x y
+    add_driver $scan_enable_column_buffer scan_enable_column_$column $tree_net $x $y $leaf_pins
+}
+puts [format "Scan enable tree: root beside the port, %d columns, %d leaves of at most %d SE pins" \
+    $scan_enable_columns $leaves $largest]
 
 # Time the branch before repair
 # The port is free of case analysis here and in the repair stage, which repairs the branch for
