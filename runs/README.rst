@@ -200,6 +200,32 @@ project's own figure (cells and taps over the core less the macros).
      - 0
      - 8,635
      - 60.0% after global route, as r13
+
+   * - r16
+     - 8c879a5, compact derivative, development build
+     - GDS and sign-off, SIGNOFF FAIL (electrical: 394 SE pins over the slew limit; record)
+     - 65,768
+     - 169.34 x 105.84
+     - +40.2
+     - 0
+     - +6.2 ps at FF
+     - 0
+     - 0
+     - 8,526
+     - 68.6% after global route
+
+   * - r17
+     - compact derivative, scan enable tree by bins
+     - global route, detailed route running when the work landed
+     - 66,093
+     - 169.34 x 105.84
+     - +30.3 at global route
+     - 0
+     - +5.9 ps at FF
+     - 0
+     - not run
+     - not run
+     - 68.8% after global route
    * - r15
      - 487d858, release 1.1 rebuilt and ECO ``sram_shift`` on it
      - GDS, ECO and both sign-offs, SIGNOFF PASS; ECO views checked, ``--release`` PASS

@@ -16,6 +16,19 @@ west and east edges, the input and correction SRAMs along the north edge,
 and the register file in the middle of the band, with the lanes south and
 west of it and the clipper east.
 
+## Compact derivative (release 1.3, in development)
+
+`papr_compact` is release 1.2's RTL in an outline of 169.344 x 105.840 um
+(17,923 um2, 90% of 1.2) at 1.6:1, built by `make compact` in
+`build/papr_compact` and signed off under `signoff/papr_compact.toml`. It
+is not signed off yet. Its first build, run r16 (`runs/r16_compact.rst`),
+routed clean with +40.2 ps of setup, +6.2 ps of hold at FF and 2.49% of
+static drop, and failed sign-off `electrical` on 394 SE pins of the scan
+enable tree over the slew limit. The tree is now built by the derivative's
+own stage, and run r17 with it had only reached global route, with 1,682
+hold buffers against the target of 1,400. The derivation of the outline and
+densities is in `doc/specification.rst`, section Compact derivative.
+
 ## Targets
 
 Figures come from run r15, the `make signoff` of release 1.2 at commit
