@@ -115,7 +115,8 @@ The input stream accepts a beat only where there is room for it, so
 once accepted. ``in_ready`` does not depend on ``in_valid``. When the
 arriving grid has one word left and the other grid is full, ``in_ready`` is
 high in every other cycle, since a beat accepted at one edge is known only
-at the next. A grid counts as full from the second edge after its 128th
+at the next. Otherwise ``in_ready`` is high, and it is high at edge 4 after
+``rst_core_n`` rises. A grid counts as full from the second edge after its 128th
 beat is accepted.
 
 .. list-table:: Input beats
@@ -138,7 +139,8 @@ Full symbols are processed in arrival order. ``out_valid`` is high only
 while a finished symbol is streaming, and the output of each symbol is 128
 beats with ``out_sos`` on the first. The output beat holds while
 ``out_ready`` is low, and ``out_ready`` may drop for any number of cycles,
-including one.
+including one. Once the first beat of a symbol is offered, ``out_valid``
+stays high until its 128th beat is accepted.
 
 Registers
 ---------
@@ -205,7 +207,8 @@ byte.
 Reads of THRESHOLD to MASK7 return the staging set. STATUS.busy is high
 while any full symbol waits, is processed or streams out, and the
 dropped-symbol count saturates at 0xFFFF. Both are in the core domain and
-clear with a core reset.
+clear with a core reset. A read returns STATUS as it was two to three
+``clk_core`` cycles before its capture edge.
 
 Write and read handshakes
 -------------------------
@@ -222,7 +225,8 @@ output may rise before its valid input. While the slave waits, each ready
 is high in every other cycle, because the handshake is seen only one cycle
 later through the boundary register. A master must hold each valid until
 its handshake, as AXI requires, and back-to-back writes take at least five
-``clk_cfg`` cycles each.
+``clk_cfg`` cycles each. Each ready rises again at the first ``clk_cfg``
+edge after the response handshake.
 
 Configuration sets
 ------------------
@@ -297,8 +301,11 @@ cycles of its clock. Both resets may be asserted and released in any order.
      - restores the reset values in the staging and applied sets, drops a
        transaction in progress, and holds ``cfg_awready``, ``cfg_wready``,
        ``cfg_arready``, ``cfg_bvalid`` and ``cfg_rvalid`` low until it
-       ends. A symbol that has started keeps its copy. The next symbol takes
-       the reset values.
+       ends. A symbol that has started keeps its copy. The applied set holds
+       the reset values from ``clk_cfg`` edge 4, so a start-of-symbol beat
+       accepted at the ``clk_core`` edge that falls with that edge, or later,
+       takes them, and one accepted a ``clk_core`` edge earlier keeps the
+       old set.
 
 Scan
 ----

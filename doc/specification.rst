@@ -146,7 +146,7 @@ THRESHOLD A is an unsigned 16-bit value with the weight of Q1.15, so A =
 32,768 is a magnitude of 1.0. For each sample x = (I, Q):
 
 1. Form ``p = I^2 + Q^2``. If ``p <= A^2`` the noise is zero. The datapath
-   takes p up to 2^31, while samples from the ports keep p below 2^27,
+   takes p up to 2^31, while samples from the ports keep p at or below 2^27,
    because 256 tones scaled by 1/1,024 give a magnitude of at most 0.36.
 2. Otherwise let L = floor(log2 p), par = L mod 2, h = (L - par) / 2 and f
    the seven bits below the leading one of p (``f = floor(p * 2^7 / 2^L) -
