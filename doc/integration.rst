@@ -232,8 +232,8 @@ Resets
 Each reset is active low and passes a two-flop synchronizer into its own
 domain, so you can drive it from any source. If the AXI4-Lite bus reset
 drives ``rst_cfg_n``, note that ``cfg_bvalid`` and ``cfg_rvalid`` are
-cleared only at edge 3, so a pending response can stay valid for the first
-two cycles of that reset. Hold each reset low for at
+cleared only at edge 3, so a pending response can still be accepted at
+edges 1 to 3 of that reset. Hold each reset low for at
 least four cycles of its clock. The resets may be asserted and released in
 any order. The pins are timed only by a maximum delay of one period of
 their clock, with no hold check.

@@ -115,9 +115,10 @@ The input stream accepts a beat only where there is room for it, so
 once accepted. ``in_ready`` does not depend on ``in_valid``. When the
 arriving grid has one word left and the other grid is full, ``in_ready`` is
 high in every other cycle, since a beat accepted at one edge is known only
-at the next. Otherwise ``in_ready`` is high, and it is high at edge 4 after
-``rst_core_n`` rises. A grid counts as full from the second edge after its 128th
-beat is accepted.
+at the next, and after that grid's last beat it stays low until a grid is
+released. Otherwise ``in_ready`` is high, and it is high at edge 4 after
+``rst_core_n`` rises. A grid counts as full from the second edge after its
+128th beat is accepted.
 
 .. list-table:: Input beats
    :header-rows: 1
@@ -207,8 +208,10 @@ byte.
 Reads of THRESHOLD to MASK7 return the staging set. STATUS.busy is high
 while any full symbol waits, is processed or streams out, and the
 dropped-symbol count saturates at 0xFFFF. Both are in the core domain and
-clear with a core reset. A read returns STATUS as it was two to three
-``clk_core`` cycles before its capture edge.
+clear with a core reset. A read captured at ``clk_cfg`` edge C sees a grid
+that counts as full, or a dropped symbol, at ``clk_core`` edge C - 2 ns or
+earlier, and the fall of busy after a last output beat accepted at edge
+C - 3 ns or earlier.
 
 Write and read handshakes
 -------------------------
