@@ -825,11 +825,19 @@ would bury those six loads inside the tree, which reaches its farthest SE
 pin about 2.35 ns after the port, against 400 ps of input delay at 1 GHz.
 The derivative's flow has a stage of its own after global placement
 (``flow/papr_compact/scan_enable.tcl``) that takes out the buffers that the
-timing-driven placer put behind the port, moves every SE pin behind a tree
-root (BUFx12f) and the wrappers' logic behind a branch buffer (BUFx6f),
-both beside the port. The constraints hold the SE pins, not the port, by
-case analysis, so the repair that follows builds the tree behind its root
-and repairs the branch for slew and setup like any other path.
+timing-driven placer put behind the port, moves the wrappers' logic behind
+a branch buffer (BUFx6f) beside the port, and builds the scan enable tree
+itself. Its root (BUFx12f) stands beside the port and drives a column
+buffer (BUFx12f) for each of the 12 columns of a 12 by 8 grid of bins over
+the core. Each bin is cut by x into strips of at most 48 SE pins, and each
+strip gets a leaf buffer (BUFx6f) at the centre of its pins. Left to the
+resizer, the tree was built as chains of repeaters with about 100 loads a
+net, which met the 320 ps slew limit at global route and missed it by up
+to 145 ps at sign-off (run r16). A leaf of about 100 pins read up to
+318 ps at global route, and one of 48 pins about 155 ps (run r17). The
+constraints hold the SE pins, not the port, by case analysis, so the
+repair that follows leaves the tree as built and repairs the branch for
+slew and setup like any other path.
 
 Power grid and clocks
 ~~~~~~~~~~~~~~~~~~~~~
@@ -842,8 +850,23 @@ the register file subtree, the SRAM clocks behind their gates hung 50 ps
 ahead of the flops' mean at SS, the port register leaves, and the two trees
 matched within 20 ps. The clock stage hangs every SRAM clock within 8 ps of
 its target, but the lead shrinks by the global route to 38 to 53 ps at SS
-(51 to 68 ps in run r15), for a cause that was not traced. Hold repair covers the rest of the macros' 50 ps hold,
-with 26 buffers on SRAM inputs against 16.
+(51 to 68 ps in run r15), for a cause that was not traced. Hold repair
+covers the rest of the macros' 50 ps hold.
+
+The register file zone is denser than in the released block, and two
+steps of the clock stage differ for it. The tree builder places its
+buffers over other cells, and legalizing them in the zone moved them by up
+to 23.6 um, which made the read registers 33 ps later at SS after the
+branches had been balanced (run r18). The derivative legalizes the trees
+before any branch is measured. Its register file entries then reached
+their gates 16 to 39 ps ahead of the read registers at SS, and every bit
+of a read path, which runs from an entry through the read multiplexer to a
+read register, became a hold miss (886 hold buffers on functional paths in
+run r17, against 327 in the released block). The derivative's clock stage
+therefore balances each entry gate against the mean of the read registers,
+the way the other gates are balanced against their clock's free
+registers, with delay buffers ahead of the gate that are kept only where
+they bring the branch closer.
 
 Size
 ----

@@ -104,6 +104,12 @@ step compact_clocks env BUILD="$compact" FLOW_BLOCK=flow/papr_compact SDC_FUNC="
 step compact_regfile_ports env BUILD="$compact" FLOW_BLOCK=flow/papr_compact SDC_FUNC="$compact_src/constraints/papr_func.sdc" \
   bash scripts/regfile_ports.sh "$compact/6_final.odb" "$compact/6_final.spef"
 step compact_latency bash "$compact_src/tests/latency/run.sh"
+for corner in SS FF; do
+  step "compact_scan_enable_${corner,,}" env BUILD="$compact" FLOW_BLOCK=flow/papr_compact \
+    SDC_FUNC="$compact_src/constraints/papr_func.sdc" CORNER=$corner CHECK_DB="$compact/6_final.odb" \
+    CHECK_SPEF="$compact/6_final.spef" PLATFORM_DIR="${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}" THREADS="${THREADS:-4}" \
+    timeout 3600 openroad -no_init -exit scripts/scan_enable_timing.tcl
+done
 
 grep -h -E "^SIGNOFF " "$logs/command.log" "$logs/eco_command.log" | tee -a "$summary"
 grep -h -E "^SIGNOFF " "$logs/compact_command.log" | tee -a "$summary"

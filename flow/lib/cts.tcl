@@ -423,6 +423,15 @@ clock_tree_synthesis \
     -balance_levels \
     -repair_clock_nets
 
+# Legalize the trees before they are measured
+# The tree builder places its buffers over other cells, and legalizing them in a dense zone can
+# move them far enough to change the arrivals that the steps below balance. Where
+# tree_legalize_first is set, the trees are legalized here, and the final legalization moves only
+# the buffers that those steps add.
+if {[info exists tree_legalize_first] && $tree_legalize_first} {
+    detailed_placement
+}
+
 # Time the trees as built
 # Propagate the clocks before estimating, or the clock nets keep no parasitics.
 set_propagated_clock [all_clocks]
@@ -575,6 +584,32 @@ proc branch_leads {clock} {
     dict for {root values} $times {
         dict set leads $root [expr {$target - [tcl::mathop::+ {*}$values] / [llength $values]}]
     }
+
+    # Measure the register file's entry gates against its read registers
+    # Each read path runs from an entry register to a read register through the read multiplexer
+    # alone, so an entry branch that leads the read registers is a hold miss on every bit. Where
+    # regfile_gate_balance is set, the gates under the subtree root take the mean of the read
+    # registers, the subtree's own free registers, as their target.
+    if {[info exists ::regfile_gate_balance] && $::regfile_gate_balance} {
+        foreach regfile_root [dict keys $times] {
+            if {$regfile_root eq "" || ![string match regfile_clock_root* [get_full_name $regfile_root]]} {
+                continue
+            }
+            set reads {}
+            dict for {pin corners} $pins {
+                if {[branch_root $pin] eq $regfile_root} {
+                    lappend reads [expr {1e12 * [dict get $corners ss]}]
+                }
+            }
+            set regfile_target [expr {[tcl::mathop::+ {*}$reads] / [llength $reads]}]
+            dict for {root values} $times {
+                if {$root ne "" && $root ne $regfile_root
+                    && [branch_root [get_pins -of_objects $root -filter "name == CLK || name == A"]] eq $regfile_root} {
+                    dict set leads $root [expr {$regfile_target - [tcl::mathop::+ {*}$values] / [llength $values]}]
+                }
+            }
+        }
+    }
     return $leads
 }
 
@@ -615,7 +650,10 @@ for {set pass 0} {$pass < $branch_passes} {incr pass} {
             }
             set input [get_pins -of_objects $root -filter "name == CLK || name == A"]
             set parent [branch_root $input]
-            if {[dict exists $leads $parent] && $parent ne "" && [dict get $leads $parent] > $branch_step_ps / 2} {
+            set parent_balanced [expr {$parent ne "" && [info exists ::regfile_gate_balance] && $::regfile_gate_balance
+                && [string match regfile_clock_root* [get_full_name $parent]]}]
+            if {[dict exists $leads $parent] && $parent ne "" && !$parent_balanced
+                && [dict get $leads $parent] > $branch_step_ps / 2} {
                 continue
             }
             lassign [sta::pin_location $input] x y

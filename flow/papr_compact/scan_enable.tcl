@@ -108,11 +108,14 @@ puts [format "Branch buffer beside the port at %.2f um drives %d pins" [expr {$p
 # The resizer buffers a net of thousands of untimed loads as chains of repeaters with nets of about
 # a hundred loads each. Those met the slew limit at global route, but once routed they read up to
 # 538 ps at SS against 320 ps on 520 SE pins (run r16). The tree is built here instead: each bin
-# of a grid over the core gets a leaf buffer at the centre of its SE pins, each column of bins a
+# of a grid over the core gets leaf buffers at the centres of its SE pins, each column of bins a
 # column buffer at the centre of its leaves, and the columns hang on the root. A grid of 12 by 8
-# gives bins of about 14 x 13 um with about 65 SE pins each.
+# gives bins of about 14 x 13 um. A leaf of about 100 SE pins read up to 318 ps at global route
+# and one of 48 to 55 pins about 155 ps (run r17), so a bin is cut into strips of at most
+# scan_enable_leaf_pins pins by x, each with its own leaf.
 set scan_enable_columns 12
 set scan_enable_rows 8
+set scan_enable_leaf_pins 48
 set scan_enable_leaf_buffer BUFx6f_ASAP7_75t_L
 set scan_enable_column_buffer BUFx12f_ASAP7_75t_L
 set bin_width [expr {($core_urx - $core_llx) * $dbu / $scan_enable_columns}]
@@ -132,15 +135,28 @@ for {set column 0} {$column < $scan_enable_columns} {incr column} {
         if {![info exists bins($column,$row)]} {
             continue
         }
-        lassign [centre_of $bins($column,$row)] x y
-        set leaf_net [add_driver $scan_enable_leaf_buffer scan_enable_leaf_${column}_$row NULL $x $y $bins($column,$row)]
-        foreach iterm [$leaf_net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                lappend leaf_pins [[$iterm getInst] findITerm A]
-            }
+        set pins {}
+        foreach iterm $bins($column,$row) {
+            lappend pins [list [lindex [[$iterm getInst] getLocation] 0] $iterm]
         }
-        set largest [expr {max($largest, [llength $bins($column,$row)])}]
-        incr leaves
+        set pins [lsort -integer -index 0 $pins]
+        set parts [expr {int(ceil([llength $pins] / double($scan_enable_leaf_pins)))}]
+        set size [expr {int(ceil([llength $pins] / double($parts)))}]
+        for {set part 0} {$part < $parts} {incr part} {
+            set strip {}
+            foreach item [lrange $pins [expr {$part * $size}] [expr {($part + 1) * $size - 1}]] {
+                lappend strip [lindex $item 1]
+            }
+            lassign [centre_of $strip] x y
+            set leaf_net [add_driver $scan_enable_leaf_buffer scan_enable_leaf_${column}_${row}_$part NULL $x $y $strip]
+            foreach iterm [$leaf_net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    lappend leaf_pins [[$iterm getInst] findITerm A]
+                }
+            }
+            set largest [expr {max($largest, [llength $strip])}]
+            incr leaves
+        }
     }
     if {![llength $leaf_pins]} {
         continue
