@@ -215,17 +215,43 @@ project's own figure (cells and taps over the core less the macros).
      - 68.6% after global route
 
    * - r17
-     - compact derivative, scan enable tree by bins
-     - global route, detailed route running when the work landed
+     - b27e773, compact derivative, scan enable tree by bins
+     - global route (1,682 hold buffers); detailed route stopped with the session, repeated to global route in r18's session
      - 66,093
      - 169.34 x 105.84
-     - +30.3 at global route
+     - +30.1 at global route
      - 0
-     - +5.9 ps at FF
+     - +6.0 ps at FF
      - 0
      - not run
      - not run
      - 68.8% after global route
+
+   * - r18
+     - r17 with scan enable leaves of at most 48 pins and the entry gates balanced
+     - global route (1,385 hold buffers), then a probe of the clock stage
+     - 65,848
+     - 169.34 x 105.84
+     - +31.6 at global route
+     - 0
+     - +5.5 ps at FF
+     - 0
+     - not run
+     - not run
+     - 68.5% after global route
+
+   * - r19
+     - 5720ab6, compact derivative, trees legalized before the balance
+     - GDS and sign-off, every check but the run record passed (development build)
+     - 65,651
+     - 169.34 x 105.84
+     - +27.9
+     - 0
+     - +6.1 ps at FF
+     - 0
+     - 0
+     - 8,495
+     - 68.4% after global route
    * - r15
      - 487d858, release 1.1 rebuilt and ECO ``sram_shift`` on it
      - GDS, ECO and both sign-offs, SIGNOFF PASS; ECO views checked, ``--release`` PASS
@@ -298,7 +324,9 @@ The run records are ``r01_trial.rst``, ``r02_depth16.rst``, ``r03_scan.rst``,
 (pictures by unit ``r12_units_placed.png`` and ``r12_units_routed.png``,
 which r13 and r15 repeat), the release 1.1 record ``r13_release.rst``, the
 record of ECO ``sram_shift`` ``r14_sram_shift.rst``, the release 1.2
-record ``r15_release.rst``, with the routed picture
+record ``r15_release.rst``, the compact derivative's records
+``r16_compact.rst`` and ``r19_compact.rst`` (runs r17 to r19, picture by
+unit ``r19_units_routed.png``), with the routed picture
 ``r06_layout.png``, the pictures by unit of r07 and r08
 (``r07_units_placed.png``, ``r07_units_routed.png``,
 ``r08_units_placed.png``, ``r08_units_routed.png``) and r08's chains

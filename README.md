@@ -21,12 +21,13 @@ west of it and the clipper east.
 `papr_compact` is release 1.2's RTL in an outline of 169.344 x 105.840 um
 (17,923 um2, 90% of 1.2) at 1.6:1, built by `make compact` in
 `build/papr_compact` and signed off under `signoff/papr_compact.toml`. It
-is not signed off yet. Its first build, run r16 (`runs/r16_compact.rst`),
-routed clean with +40.2 ps of setup, +6.2 ps of hold at FF and 2.49% of
-static drop, and failed sign-off `electrical` on 394 SE pins of the scan
-enable tree over the slew limit. The tree is now built by the derivative's
-own stage, and run r17 with it had only reached global route, with 1,682
-hold buffers against the target of 1,400. The derivation of the outline and
+is not signed off yet. Its development build r19 at commit 5720ab6
+(`runs/r19_compact.rst`) routed clean and passed every check of the
+sign-off command except the run record, which only the release run writes,
+and the nine own checks: setup +27.9 ps at SS, hold +6.1 ps at FF, `scan_en`
+to the SRAM enables +159.7 ps, 33.53 mW, 1.74% and 2.49% of static drop,
+1,170 hold buffers and 65,651 placed cells. The release run from an empty
+build folder has not been made. The derivation of the outline and
 densities is in `doc/specification.rst`, section Compact derivative.
 
 ## Targets
