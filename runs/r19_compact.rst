@@ -173,7 +173,27 @@ clock edge, 698 ps after the port's 400 ps of input delay, against
 2,349 ps in release 1.2, so the tester's settling time before a capture
 edge falls from 2.4 ns to about 0.7 ns at SS.
 
-Not run: the derivative's views, and the release run (``make signoff`` in
-a clone from an empty build folder, ``--record`` and ``--release``). r19's
-figures are those of a development build, and its setup margin over the
-target of +25 ps is 2.9 ps.
+Views
+-----
+
+``make views-compact`` first built the abstract from the 1.x database,
+since the 1.x build exports its database path to the views' sub-make; the
+derivative now names its own. It then built and checked the derivative's
+views::
+
+   FLOW views check func: setup 27.88 ps at SS, hold 6.08 ps at FF, 0 failures
+   FLOW views check shift: setup 900.89 ps at SS, hold 6.08 ps at FF, 0 failures
+   FLOW views models: 1875 figures compared at SS, TT and FF, 0 failures
+
+The 13 damaged-view cases of ``tests/views/test_views_checks.sh``, run on
+those views with the derivative's database, constraints and sign-off
+report, failed their checks. The widened outline failed for the right
+reason, but the case expected the released die's size in the message, so
+it was counted as a miss (12 passed, 1 failed). The case now reads the
+expected size from the views' LEF, and the second run gave 13 passed,
+0 failed.
+
+Not run: the release run (``make signoff`` in a clone from an empty build
+folder, ``--record`` and ``--release``). r19's figures are those of a
+development build, and its setup margin over the target of +25 ps is
+2.9 ps.

@@ -32,6 +32,7 @@ compact: compact-src
 	$(MAKE) gds units $(COMPACT_VARS)
 
 # Hand-off views of the derivative
+# The 1.x build exports its own database path, so the derivative names its own.
 views-compact: compact-gds
-	$(MAKE) views $(COMPACT_VARS) VIEWS_MODEL_SDC=$(COMPACT_SDC)_views.sdc \
+	$(MAKE) views $(COMPACT_VARS) VIEWS_DB=$(COMPACT_BUILD)/6_final.odb VIEWS_MODEL_SDC=$(COMPACT_SDC)_views.sdc \
 		VIEWS_SIGNOFF=build/signoff/$(COMPACT)/report.json

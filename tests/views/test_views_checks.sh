@@ -85,7 +85,8 @@ expect "LEF with in_data[0] moved 5 um into the block" 1 "abstract pin in_data\[
 folder=$(scratch wide_outline)
 $DAMAGE resize "$SOURCE/views/papr.lef" "$folder/views/papr.lef.new" 0.216
 mv "$folder/views/papr.lef.new" "$folder/views/papr.lef"
-expect "LEF with the outline widened" 1 "the frozen die 178.848 x 111.780 um" \
+die=$(awk '$1 == "SIZE" { printf "%.3f x %.3f um", $2, $4; exit }' "$SOURCE/views/papr.lef")
+expect "LEF with the outline widened" 1 "the frozen die $die" \
     netlist_check "$folder" func "$VIEWS_SIGNOFF" "${SPEF/#$SOURCE/$folder}"
 
 folder=$(scratch pin_on_m8)
